@@ -1,0 +1,209 @@
+Blueberry-RFDAC plan
+====================
+
+Blueberry-RFDAC generates the capacitor-array codes of one transmit chain.
+Every clk_dac cycle it takes two complex samples and drives four 70-bit lanes
+(I-even, I-odd, Q-even, Q-odd) to the switched-capacitor arrays on the north
+edge, each with its own forwarded clock, so each array updates at 2.125 GS/s
+with clk_dac at 1.0625 GHz. The 256-bit RX bus passes through from west to
+east on clk_rx. The block is one flat level, rfdac, in ASAP7, with eight SRAM
+macros. This plan is the specification of the block together with the
+interface description (Blueberry-RFDAC interface).
+
+Data path arithmetic
+--------------------
+
+The reference model implements this section bit for bit. All shifts of
+signed values are arithmetic, and a right shift rounds towards minus
+infinity.
+
+Lane split and previous codes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A live beat gives the four input codes x (I0, I1, Q0, Q1), each set to 0 when
+s_axis_tvalid is low. A muted beat gives x = 0 on every lane. The previous
+code p of a sample is the input code of the sample before it on the same
+array: for I-odd it is I-even of the same beat, for I-even it is I-odd of the
+beat before. The same holds for Q. After reset p is 0.
+
+Predistorter
+~~~~~~~~~~~~
+
+The droop table of a lane has 256 words of 64 bits. The word address is
+{cell(x), cell(p)}, where cell(v) is bits 15:12 of v with bit 15 inverted
+(offset binary), so the current code selects bits 7:4. A word holds four
+signed 16-bit corner corrections:
+
+=======  ======  =========================================
+Bits     Name    Corner
+=======  ======  =========================================
+15:0     c00     lower edge of both cells
+31:16    c10     upper edge of the current code's cell
+47:32    c01     upper edge of the previous code's cell
+63:48    c11     upper edge of both cells
+=======  ======  =========================================
+
+With the fractions fx = x[11:0] and fp = p[11:0] (0 to 4095), the correction
+is interpolated first along the current code, keeping four fraction bits,
+then along the previous code:
+
+.. code-block:: text
+
+   a0   = (4096 c00 + (c10 - c00) fx + 128) >> 8
+   a1   = (4096 c01 + (c11 - c01) fx + 128) >> 8
+   corr = (4096 a0 + (a1 - a0) fp + 32768) >> 16
+
+corr always lies between the smallest and the largest corner. The corrected
+code is y = x + corr, saturated to -32768 and 32767.
+
+Rounding and split
+~~~~~~~~~~~~~~~~~~
+
+The magnitude is rounded half up to 12 bits and clamped:
+m = min(4095, (|y| + 4) >> 3). The clamp keeps -32768 and the codes that round
+to 4096 at the largest code instead of wrapping to zero. The unary count is
+u = m[11:6] (0 to 63), the binary field b = m[5:0], and the sign is
+g = 1 when y < 0 and m > 0, else 0. A muted sample has u = 0, b = 0, g = 0.
+
+Encoder
+~~~~~~~
+
+Each array has one encoder, shared by its even and odd samples. The encoder
+is a binary tree of six levels with 63 nodes (1, 2, 4, 8, 16 and 32 from the
+root). The node k of level L (k = 0 at the west, the lowest leaves) covers
+the leaves 2^(6-L) k to 2^(6-L) (k + 1) - 1, and leaf j drives unary cell j
+for j = 0 to 62. Leaf 63 has no cell.
+
+A node receives a count c and a sign g, and splits c between its children:
+the lower child receives (c + s) / 2 and the upper child (c - s) / 2, where
+s = 0 when c is even and s is +1 or -1 when c is odd. The root receives u.
+
+Because the cells of a negative sample are switched with inverted polarity,
+the error that a node adds to the array is proportional to t = s when g = 0
+and t = -s when g = 1. The encoder shapes t, not s.
+
+The nodes on the path to leaf 63 (the highest node k = 2^L - 1 of each level)
+have a capacity of 2^(6-L) - 1. Such a node with c equal to its capacity has
+no free choice: s = +1, forced, so that leaf 63 is never selected. Every
+other odd count is a free choice.
+
+Each node holds a shaping state. A node of the first SECOND_ORDER_LEVELS
+levels (counting the root as level 0) is second order, and holds two signed
+4-bit values q1 and q2. A deeper node is first order and holds one signed
+4-bit value r. All states reset to 0. The state changes only when c is odd,
+free or forced:
+
+.. code-block:: text
+
+   second order:  w = q2 - 2 q1
+                  t = +1 if w >= 0 else -1          (free choice)
+                  q = clamp(t - w, -7, +7)
+                  q2 <= q1,  q1 <= q
+   first order:   t = -1 if r > 0 else +1           (free choice)
+                  r <= clamp(r + t, -7, +7)
+
+For a forced choice t follows from s = +1 and g, and the state is updated
+with that t in the same way, so that later free choices cancel the forced
+ones. The second-order node is an error-feedback loop with the noise
+transfer (1 - z^-1)^2 over the samples in which the node acts. s follows from
+t and g as s = t for g = 0 and s = -t for g = 1.
+
+Within a cycle each node first takes the even sample, then the odd sample
+with the state that the even sample left. A muted beat clears every state of
+the encoder as it passes each level.
+
+The states never leave -7 to +7. The reference model checks how often the
+clamps act over long random runs and over runs that hold counts of 61 to 63,
+and that the mean of t of every node tends to 0 when forced and free counts
+alternate.
+
+Error adder
+~~~~~~~~~~~
+
+The cell-error table of a lane has 64 words of 256 bits, addressed by the
+previous unary count of the sample: the unary count u of the sample before
+it on the same array, taken as 0 after reset and after a muted sample. Bits
+4 j + 3 to 4 j of a word hold the signed error of cell j in binary LSBs, and
+bits 255:252 are spare. The error of a sample is E, the sum of the errors of
+its selected cells, and its binary field becomes b' = b - E clamped to 0 and
+63. A clamp that acts is a saturation, and is counted per lane. Near each
+unary step the correction is therefore clipped, since the lane format has
+only six binary LSBs.
+
+The lane code is {g, b', cells}, and the zero code for a muted sample.
+
+Pipeline
+--------
+
+The beat sampled on edge 0 leaves the output register on edge 17.
+
+=====  ================  ==============================================================
+Stage  Unit              Work
+=====  ================  ==============================================================
+0      input alignment   s_axis register
+1      input alignment   lane split, zero fill, mute flag, previous codes; droop address
+2      predistorter      droop-table read, corner values registered
+3-4    predistorter      first interpolation (a0, a1)
+5-6    predistorter      second interpolation (corr)
+7      predistorter      add, saturate, round, clamp; u, b and g
+8-13   encoder           one tree level a stage, even then odd sample in each node
+14     error adder       cell-error read, first half of the masked sum
+15     error adder       second half of the masked sum
+16     error adder       subtract, clamp, count saturations
+17     lane output       output register under the lane pins
+=====  ================  ==============================================================
+
+The latency of 17 cycles is within the 20 that the specification allows, and
+the three spare stages are kept for timing closure. Each SRAM's address
+register is the pipeline register of the stage before its read: the droop
+address is presented in stage 1 and read in stage 2, and the cell-error
+address, carried from stage 7, is presented in stage 13 so that the read data
+meets the encoder's last level in stage 14.
+
+Memories
+--------
+
+=============  =================  =================  =============  ==========================
+Table          Per lane           Macro              Size (um)      Access
+=============  =================  =================  =============  ==========================
+droop          256 x 64           fakeram_256x64     16.72 x 42.0   every live cycle
+cell error     64 x 256           fakeram7_64x256    33.25 x 46.8   every live cycle
+=============  =================  =================  =============  ==========================
+
+Each macro sits behind a wrapper (sram_droop, sram_cell_error). The macros
+have only a typical timing view, so every figure through them is an estimate
+and carries a 10% derate. Their simulation models are the project's own,
+because the kit's models OR each write into the old word or are empty. A
+table access reaches the eight wrappers on one 32-bit bus in the clk_dac
+domain and is a read, modify and write of the macro word, so that no
+256-bit bus crosses the die.
+
+Clocks and resets
+-----------------
+
+=================================  =========  =========  =====================================
+Clock                              Period     Relation   Use
+=================================  =========  =========  =====================================
+clk_dac                            0.941 ns   main       data path, table access, counters
+lane_ie_clk, lane_io_clk,          0.941 ns   clk_dac    forwarded, inverted clk_dac
+lane_qe_clk, lane_qo_clk
+clk_rx                             1.017 ns   async      RX pass-through
+clk_cfg                            10 ns      async      register port
+scan_clk_dac, scan_clk_rx,         10 ns      async      scan shift on the three clock ports
+scan_clk_cfg
+=================================  =========  =========  =====================================
+
+rst_dac_n and rst_cfg_n each enter a reset synchronizer in their own domain.
+These are the only flip-flops with an asynchronous reset and the only ones
+outside the scan chains. All other state uses a synchronous reset or none,
+because no ASAP7 scan flip-flop has an asynchronous reset. Clock gates are
+open while their domain is in reset.
+
+The register port crosses to clk_dac with a four-phase handshake: the request
+level and its held address and data are synchronized into clk_dac, the
+acknowledge level with its held error and read data is synchronized back,
+and a new request waits until the acknowledge has fallen. Each side leaves
+reset from its synchronized view of the other. While in reset, and after
+leaving it until it has seen the request low, the clk_dac side answers every
+request with an error and performs none. CTRL.mute, STATUS.muted and
+STATUS.dac_ready cross through bit synchronizers.
