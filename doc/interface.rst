@@ -130,17 +130,17 @@ Address map
 Addresses count 32-bit words. Any address not in the table, and a write to a
 read-only register, completes with cfg_err and has no effect.
 
-===============  ==========  ======  ========  =================================================
-Address          Name        Access  Domain    Content
-===============  ==========  ======  ========  =================================================
-0x0000           ID          RO      clk_cfg   0x52464401
-0x0001           CTRL        RW      clk_cfg   bit 0 mute (reset 1), bits 31:1 read 0
-0x0002           STATUS      RO      clk_cfg   bit 0 muted, bit 1 dac_ready, bits 31:2 read 0
-0x0010           UNDERFLOW   RW      clk_dac   underflow count; a write clears it
-0x0011 to 0x14   SATURATE    RW      clk_dac   saturation count of lane ie, io, qe, qo; a write clears it
-0x1000 to 0x17FF DROOP       RW      clk_dac   droop tables, 0x200 words a lane
-0x2000 to 0x27FF CELL_ERROR  RW      clk_dac   cell-error tables, 0x200 words a lane
-===============  ==========  ======  ========  =================================================
+================  ==========  ======  ========  =================================================
+Address           Name        Access  Domain    Content
+================  ==========  ======  ========  =================================================
+0x0000            ID          RO      clk_cfg   0x52464401
+0x0001            CTRL        RW      clk_cfg   bit 0 mute (reset 1), bits 31:1 read 0
+0x0002            STATUS      RO      clk_cfg   bit 0 muted, bit 1 dac_ready, bits 31:2 read 0
+0x0010            UNDERFLOW   RW      clk_dac   underflow count; a write clears it
+0x0011 to 0x0014  SATURATE    RW      clk_dac   saturation count of lane ie, io, qe, qo; a write clears it
+0x1000 to 0x17FF  DROOP       RW      clk_dac   droop tables, 0x200 words a lane
+0x2000 to 0x27FF  CELL_ERROR  RW      clk_dac   cell-error tables, 0x200 words a lane
+================  ==========  ======  ========  =================================================
 
 STATUS.muted and STATUS.dac_ready reach clk_cfg through bit synchronizers.
 dac_ready is 1 while the clk_dac domain is out of reset.

@@ -60,7 +60,12 @@ Rounding and split
 ~~~~~~~~~~~~~~~~~~
 
 The magnitude is rounded half up to 12 bits and clamped:
-m = min(4095, (|y| + 4) >> 3). The clamp keeps -32768 and the codes that round
+
+.. code-block:: text
+
+   m = min(4095, (abs(y) + 4) >> 3)
+
+The clamp keeps -32768 and the codes that round
 to 4096 at the largest code instead of wrapping to zero. The unary count is
 u = m[11:6] (0 to 63), the binary field b = m[5:0], and the sign is
 g = 1 when y < 0 and m > 0, else 0. A muted sample has u = 0, b = 0, g = 0.
@@ -89,24 +94,30 @@ other odd count is a free choice.
 
 Each node holds a shaping state. A node of the first SECOND_ORDER_LEVELS
 levels (counting the root as level 0) is second order, and holds two signed
-4-bit values q1 and q2. A deeper node is first order and holds one signed
+4-bit values x1 and x2. A deeper node is first order and holds one signed
 4-bit value r. All states reset to 0. The state changes only when c is odd,
 free or forced:
 
 .. code-block:: text
 
-   second order:  w = q2 - 2 q1
-                  t = +1 if w >= 0 else -1          (free choice)
-                  q = clamp(t - w, -7, +7)
-                  q2 <= q1,  q1 <= q
-   first order:   t = -1 if r > 0 else +1           (free choice)
+   second order:  v = 2 x1 + x2
+                  t = -1 if v > 0, +1 if v < 0          (free choice)
+                  t = -1 if x1 > 0 else +1, when v = 0
+                  x1 <= clamp(x1 + t, -7, +7)
+                  x2 <= clamp(x2 + clamp(x1 + t, -7, +7), -7, +7)
+   first order:   t = -1 if r > 0 else +1               (free choice)
                   r <= clamp(r + t, -7, +7)
 
-For a forced choice t follows from s = +1 and g, and the state is updated
-with that t in the same way, so that later free choices cancel the forced
-ones. The second-order node is an error-feedback loop with the noise
-transfer (1 - z^-1)^2 over the samples in which the node acts. s follows from
-t and g as s = t for g = 0 and s = -t for g = 1.
+x1 is the running sum of t and x2 the running sum of x1, over the samples in
+which the node acts. For a forced choice t follows from s = +1 and g, and the
+state is updated with that t in the same way, so that later free choices
+cancel the forced ones. When forced and free choices alternate, a
+second-order node cannot keep x2 bounded, so x2 rests at its clamp and the
+free choices fall back to cancelling x1, which keeps the mean of t at 0. s
+follows from t and g as s = t for g = 0 and s = -t for g = 1.
+
+The last node of level 5 (cell 62 and leaf 63) can only ever be forced, so
+it holds no state.
 
 Within a cycle each node first takes the even sample, then the odd sample
 with the state that the even sample left. A muted beat clears every state of
@@ -114,8 +125,9 @@ the encoder as it passes each level.
 
 The states never leave -7 to +7. The reference model checks how often the
 clamps act over long random runs and over runs that hold counts of 61 to 63,
-and that the mean of t of every node tends to 0 when forced and free counts
-alternate.
+that the running sum of t stays bounded at the root when the sign of a
+count of 1 changes, and that the mean of t of every node tends to 0 when
+forced and free counts alternate.
 
 Error adder
 ~~~~~~~~~~~
