@@ -1,0 +1,123 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN_TOP = rfdac
+SECOND_ORDER_LEVELS ?= 6
+THREADS ?= 8
+
+BUILD = build/$(DESIGN_TOP)
+SYNTH_DIR = $(BUILD)/synth
+STAMPS = $(BUILD)/stamps
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+
+# sources and functional constraints as design.json lists them
+design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+RTL_FILES ?= $(sort $(wildcard $(call design_field,["files"])))
+SDC_FILE ?= $(firstword $(call design_field,["flow"]["sdc"]))
+
+# The functional constraints source their common part from their own folder
+# and sdc.tcl from the sign-off install, so both folders are passed on.
+SDC_FILES = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc)
+SIGNOFF_SDC_DIR = /opt/signoff
+export RFDAC_SDC_DIR = $(abspath $(dir $(SDC_FILE)))
+
+# kit views, slow corner for synthesis
+KIT = $(FLOW_HOME)/platforms/asap7
+KIT_LIBS = $(KIT)/lib/NLDM
+TECH_LEF = $(KIT)/lef/asap7_tech_1x_201209.lef
+VT_TAGS = L R SL
+SLOW_LIBS = $(foreach vt,LVT RVT SLVT, \
+  $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+CELL_LEFS = $(foreach vt,$(VT_TAGS),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACROS = fakeram_256x64 fakeram7_64x256
+MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT_LIBS)/$(macro).lib)
+MACRO_LEFS = $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
+
+# DFFHQx4 and DFFLQx4 have no scan twin
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+.PHONY: all synth floorplan place image clean FORCE
+all: place
+
+# A stage reruns when the hash of its inputs changes. The stamp is rewritten
+# only then, so make's dates follow content, not edits.
+define input_hash
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# synthesis
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+
+$(STAMPS)/synth.sha: FORCE
+	$(call input_hash,$(SYNTH_INPUTS),$(SECOND_ORDER_LEVELS) $(DONT_USE_CELLS) $(SLOW_LIBS) $(MACRO_LIBS) $(TOOL_VERSIONS))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	test -n "$(RTL_FILES)" || { echo "design.json lists no RTL file that exists"; exit 1; }
+	$(run_synthesis)
+
+synth: $(SYNTH_NETLIST)
+
+# floorplan and placement run the stock flow's own steps, with the hooks in flow/
+ORFS_WORK = $(CURDIR)/$(BUILD)/orfs
+RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/base
+REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN_TOP)/base
+LOGS = $(ORFS_WORK)/logs/asap7/$(DESIGN_TOP)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  SDC_FILE=$(abspath $(SDC_FILE)) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  PLACED_DEF=$(CURDIR)/$(BUILD)/placed.def $(PNR_FLOW_ARGS)
+
+FLOORPLAN_ODB = $(RESULTS)/2_floorplan.odb
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILES) flow/config.mk flow/outline.tcl flow/columns.tcl \
+  flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl tools/tools.mk
+
+$(STAMPS)/floorplan.sha: FORCE
+	$(call input_hash,$(FLOORPLAN_INPUTS),$(ORFS) $(TOOL_VERSIONS))
+
+$(FLOORPLAN_ODB): $(STAMPS)/floorplan.sha $(SYNTH_NETLIST)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/[1-6]_*
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(ORFS) do-floorplan
+
+floorplan: $(FLOORPLAN_ODB)
+
+PLACED_ODB = $(RESULTS)/3_place.odb
+PLACE_INPUTS = $(FLOORPLAN_ODB) flow/config.mk flow/place.tcl tools/tools.mk
+
+$(STAMPS)/place.sha: FORCE
+	$(call input_hash,$(PLACE_INPUTS),$(ORFS) $(TOOL_VERSIONS))
+
+$(PLACED_ODB): $(STAMPS)/place.sha $(FLOORPLAN_ODB)
+	rm -f $(RESULTS)/[3-6]_* $(BUILD)/placed.def
+	$(ORFS) do-place
+	test -s $(BUILD)/placed.def
+
+place: $(PLACED_ODB) $(BUILD)/placed.png
+
+# picture of the placed design
+image: $(BUILD)/placed.png
+
+$(BUILD)/placed.png: $(PLACED_ODB) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/placed.def PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  PICTURE_FILE=$@ openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,99 @@
+set_units -time ps -capacitance fF
+
+# stop on a query that matches nothing
+proc need {command args} {
+    set found [$command {*}$args]
+    if {![llength $found]} {
+        error "$command $args matched nothing"
+    }
+    return $found
+}
+
+# the flow reads a copy of this file from its results folder, so RFDAC_SDC_DIR may name this folder
+set sdc_dir [file dirname [file normalize [info script]]]
+if {[info exists ::env(RFDAC_SDC_DIR)]} {
+    set sdc_dir $::env(RFDAC_SDC_DIR)
+}
+
+# clk_dac and the forwarded lane clocks
+create_clock -name clk_dac -period 941 [need get_ports clk_dac]
+foreach lane {ie io qe qo} {
+    create_generated_clock -name lane_${lane}_clk -source [need get_ports clk_dac] -master_clock clk_dac \
+        -divide_by 1 -invert [need get_ports lane_${lane}_clk]
+}
+
+# clk_rx, which meets no other clock
+create_clock -name clk_rx -period 1017 [need get_ports clk_rx]
+
+# clk_cfg
+create_clock -name clk_cfg -period 10000 [need get_ports clk_cfg]
+
+# scan shift is off, so every scan multiplexer passes functional data
+set_case_analysis 0 [need get_ports scan_en]
+
+# environment, resets and crossings
+set dac_clock clk_dac
+set cfg_clock clk_cfg
+source [file join $sdc_dir rfdac_common.sdc]
+
+# Until the tree is built the lane clocks are ideal and leave out their forwarding chains, so they
+# carry the 91 ps that each chain is sized for at SS. Propagated clocks ignore this latency.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_clock_latency 91 [need get_clocks lane_*_clk]
+}
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set dac_timing [at_mean_arrival clk_dac]
+set rx_timing [at_mean_arrival clk_rx]
+set cfg_timing [at_mean_arrival clk_cfg]
+
+# TX samples
+set samples [need get_ports {s_axis_tdata[*] s_axis_tvalid}]
+set_input_delay {*}$dac_timing -min 0 $samples
+set_input_delay {*}$dac_timing -max 420 $samples
+
+# lane windows at the pins
+foreach lane {ie io qe qo} {
+    set data [need get_ports lane_${lane}_data[*]]
+    set_output_delay -clock lane_${lane}_clk -clock_fall -min 35 $data
+    set_output_delay -clock lane_${lane}_clk -clock_fall -max -35 $data
+}
+
+# The window is centred on the lane clock's falling edge that comes from the same clk_dac edge as
+# the launch, so setup is moved back one cycle to that edge and hold is moved with it.
+set_multicycle_path 0 -setup -from [need get_clocks clk_dac] -to [need get_clocks lane_*_clk]
+set_multicycle_path -1 -hold -from [need get_clocks clk_dac] -to [need get_clocks lane_*_clk]
+
+# RX pass-through
+set rx_inputs [need get_ports {rx_in[*]}]
+set_input_delay {*}$rx_timing -min 0 $rx_inputs
+set_input_delay {*}$rx_timing -max 520 $rx_inputs
+set rx_outputs [need get_ports {rx_out[*]}]
+set_output_delay {*}$rx_timing -min 0 $rx_outputs
+set_output_delay {*}$rx_timing -max 520 $rx_outputs
+
+# register port
+set cfg_inputs [need get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$cfg_timing -min 0 $cfg_inputs
+set_input_delay {*}$cfg_timing -max 4500 $cfg_inputs
+set cfg_outputs [need get_ports {cfg_ack cfg_err cfg_rdata[*]}]
+set_output_delay {*}$cfg_timing -min 0 $cfg_outputs
+set_output_delay {*}$cfg_timing -max 4500 $cfg_outputs
+
+# Each scan chain stays in one clock domain, and scan insertion picks which, so every scan port
+# gets 40% of the period against each clock and the domain that it reaches decides.
+set scan_inputs [need get_ports {scan_in[*]}]
+set scan_outputs [need get_ports {scan_out[*]}]
+foreach {timing budget} [list $dac_timing 376.4 $rx_timing 406.8 $cfg_timing 4000] {
+    set_input_delay {*}$timing -add_delay -min 0 $scan_inputs
+    set_input_delay {*}$timing -add_delay -max $budget $scan_inputs
+    set_output_delay {*}$timing -add_delay -min 0 $scan_outputs
+    set_output_delay {*}$timing -add_delay -max $budget $scan_outputs
+}
+
+# The timer lists a forwarded clock's own pin as an output with no delay, although the lane window
+# times it. A budget against clk_dac, as for other slow ports, keeps that check clean and times no path.
+set lane_clocks [need get_ports lane_*_clk]
+set_output_delay {*}$dac_timing -min 0 $lane_clocks
+set_output_delay {*}$dac_timing -max 376.4 $lane_clocks

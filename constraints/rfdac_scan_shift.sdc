@@ -1,0 +1,72 @@
+set_units -time ps -capacitance fF
+
+# stop on a query that matches nothing
+proc need {command args} {
+    set found [$command {*}$args]
+    if {![llength $found]} {
+        error "$command $args matched nothing"
+    }
+    return $found
+}
+
+# the flow reads a copy of this file from its results folder, so RFDAC_SDC_DIR may name this folder
+set sdc_dir [file dirname [file normalize [info script]]]
+if {[info exists ::env(RFDAC_SDC_DIR)]} {
+    set sdc_dir $::env(RFDAC_SDC_DIR)
+}
+
+# scan clocks, one on each clock port and asynchronous to each other
+create_clock -name scan_clk_dac -period 10000 [need get_ports clk_dac]
+create_clock -name scan_clk_rx -period 10000 [need get_ports clk_rx]
+create_clock -name scan_clk_cfg -period 10000 [need get_ports clk_cfg]
+
+# every scan multiplexer selects the chain
+set_case_analysis 1 [need get_ports scan_en]
+
+# environment, resets and crossings
+set dac_clock scan_clk_dac
+set cfg_clock scan_clk_cfg
+source [file join $sdc_dir rfdac_common.sdc]
+
+# port budgets, 40% of the period from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set dac_timing [at_mean_arrival scan_clk_dac]
+set rx_timing [at_mean_arrival scan_clk_rx]
+set cfg_timing [at_mean_arrival scan_clk_cfg]
+set budget 4000
+
+# TX samples and lanes
+# with no lane clock defined in shift, the lane clock pins are timed as outputs of scan_clk_dac
+set dac_inputs [need get_ports {s_axis_tdata[*] s_axis_tvalid}]
+set_input_delay {*}$dac_timing -min 0 $dac_inputs
+set_input_delay {*}$dac_timing -max $budget $dac_inputs
+set dac_outputs [need get_ports {lane_*_data[*] lane_*_clk}]
+set_output_delay {*}$dac_timing -min 0 $dac_outputs
+set_output_delay {*}$dac_timing -max $budget $dac_outputs
+
+# RX pass-through
+set rx_inputs [need get_ports {rx_in[*]}]
+set_input_delay {*}$rx_timing -min 0 $rx_inputs
+set_input_delay {*}$rx_timing -max $budget $rx_inputs
+set rx_outputs [need get_ports {rx_out[*]}]
+set_output_delay {*}$rx_timing -min 0 $rx_outputs
+set_output_delay {*}$rx_timing -max $budget $rx_outputs
+
+# register port
+set cfg_inputs [need get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$cfg_timing -min 0 $cfg_inputs
+set_input_delay {*}$cfg_timing -max $budget $cfg_inputs
+set cfg_outputs [need get_ports {cfg_ack cfg_err cfg_rdata[*]}]
+set_output_delay {*}$cfg_timing -min 0 $cfg_outputs
+set_output_delay {*}$cfg_timing -max $budget $cfg_outputs
+
+# Each scan chain stays in one clock domain, and scan insertion picks which, so every scan port
+# gets the budget against each scan clock and the domain that it reaches decides.
+set scan_inputs [need get_ports {scan_in[*]}]
+set scan_outputs [need get_ports {scan_out[*]}]
+foreach timing [list $dac_timing $rx_timing $cfg_timing] {
+    set_input_delay {*}$timing -add_delay -min 0 $scan_inputs
+    set_input_delay {*}$timing -add_delay -max $budget $scan_inputs
+    set_output_delay {*}$timing -add_delay -min 0 $scan_outputs
+    set_output_delay {*}$timing -add_delay -max $budget $scan_outputs
+}

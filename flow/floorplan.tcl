@@ -1,0 +1,181 @@
+source [file join [file dirname [info script]] columns.tcl]
+set db [ord::get_db]
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+proc microns {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# the one instance of a master whose name holds the lane as a word
+proc lane_macro {master lane} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master
+        && [lsearch -exact [regexp -all -inline {[A-Za-z0-9]+} [$inst getName]] $lane] >= 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 920 "lane $lane has [llength $found] instances of $master"
+  }
+  return [lindex $found 0]
+}
+
+# cells from a port to its register through buffers and inverters, register last
+proc port_path {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set net [$bterm getNet]
+  set path {}
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$bterm getIoType] eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential]} {
+        return [lappend path $inst]
+      }
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend path $inst
+        foreach other [$inst getITerms] {
+          if {[[$other getMTerm] getSigType] eq "SIGNAL" && $other ne $iterm && [$other getNet] ne "NULL"} {
+            set next [$other getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  utl::error FLW 921 "no register found behind port $port"
+}
+
+# instances kept inside a box that other cells may share
+proc confine {name instances box} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {microns $value}]
+  foreach inst $instances {
+    $region addInst $inst
+  }
+  puts [format "region %s: %d instances in {%.2f %.2f %.2f %.2f}" $name [llength $instances] {*}$box]
+}
+
+# Macro origins lie on a 0.432 um step in x (sites and M5 tracks) and a
+# 2.16 um step in y (rows and the M4 tracks of the SRAM pins).
+set x_step 0.432
+set y_step 2.16
+
+# The first and third lanes put their SRAMs against the east side of the column
+# with pins facing west, the others against the west side facing east. Each lane
+# keeps one channel of 18 um or more beside its SRAMs, the RX columns join the
+# outer lanes' channels, and SRAMs of neighbouring lanes abut.
+set sides {east west east west}
+
+# Hold buffers for the SRAM inputs (about five an input) need room along the
+# pin edge. A soft blockage keeps global placement out of that strip, and
+# the later repair steps may still legalize buffers into it; a hard or
+# partial one would also block the tap cells that fall inside it.
+set hold_buffers 5
+set hold_fill 0.7
+set hold_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set buffer_area [expr {[$hold_buffer getWidth] * [$hold_buffer getHeight] / double($dbu * $dbu)}]
+
+# The strip starts 0.54 um past the row halo, clear of the endcap that
+# tapcell puts at the end of each row on the site grid.
+set row_halo [expr {$::env(MACRO_ROWS_HALO_X) + 0.54}]
+
+set index 0
+foreach lane $lanes side $sides {
+  set column_x0 [expr {$lane_x0 + $index * $lane_width}]
+  set column_x1 [expr {$column_x0 + $lane_width}]
+  puts [format "lane %s: column %.2f to %.2f" $lane $column_x0 $column_x1]
+
+  foreach master {fakeram_256x64 fakeram7_64x256} {
+    set inst [lane_macro $master $lane]
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    if {$lane_width - $width - $x_step < 14.0} {
+      utl::error FLW 922 [format "a %.2f um column leaves under 14 um beside %s, so its rows get no taps" \
+        $lane_width $master]
+    }
+    if {$master eq "fakeram_256x64"} {
+      set y [snap_up [expr {$core_y0 + $south_strip}] $y_step]
+    } else {
+      set y [snap_down [expr {$core_y1 - $north_strip - $height}] $y_step]
+    }
+    if {$side eq "east"} {
+      set x [snap_down [expr {$column_x1 - $width}] $x_step]
+      set orient R0
+      set pin_edge $x
+    } else {
+      set x [snap_up $column_x0 $x_step]
+      set orient MY
+      set pin_edge [expr {$x + $width}]
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    puts [format "  %s %s at %.3f %.3f %s" $master [$inst getName] $x $y $orient]
+
+    set inputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        incr inputs
+      }
+    }
+    set room [expr {$inputs * $hold_buffers * $buffer_area / ($height * $hold_fill)}]
+    set room [snap_up [expr {max($room, 1.08)}] 0.54]
+    if {$side eq "east"} {
+      set box [list [expr {$pin_edge - $row_halo - $room}] $y [expr {$pin_edge - $row_halo}] [expr {$y + $height}]]
+    } else {
+      set box [list [expr {$pin_edge + $row_halo}] $y [expr {$pin_edge + $row_halo + $room}] [expr {$y + $height}]]
+    }
+    create_blockage -region $box -soft
+    puts [format "  hold buffer room %.2f um beside %d inputs" $room $inputs]
+  }
+  incr index
+}
+
+# RX ranks in their columns
+set rank1 {}
+set rank2 {}
+for {set bit 0} {$bit < 256} {incr bit} {
+  lappend rank1 [lindex [port_path "rx_in\[$bit\]"] end]
+  lappend rank2 [lindex [port_path "rx_out\[$bit\]"] end]
+}
+confine rx_rank1 $rank1 [list $core_x0 $core_y0 [expr {$core_x0 + $rx_width}] $core_y1]
+confine rx_rank2 $rank2 [list [expr {$core_x1 - $rx_width}] $core_y0 $core_x1 $core_y1]
+
+# Output registers, the cells between them and the pins, and the forwarding
+# cell of each lane sit in the north strip under the lane's pins, in SLVT to
+# keep the lane window.
+set index 0
+foreach lane $lanes {
+  set cells {}
+  for {set bit 0} {$bit < 70} {incr bit} {
+    lappend cells {*}[port_path "lane_${lane}_data\[$bit\]"]
+  }
+  set clock_net [[$block findBTerm lane_${lane}_clk] getNet]
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  foreach inst $cells {
+    set name [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} slvt]} {
+      $inst swapMaster [$db findMaster $slvt]
+    }
+  }
+  set column_x0 [expr {$lane_x0 + $index * $lane_width}]
+  confine lane_${lane}_out $cells [list $column_x0 [expr {$core_y1 - $north_strip}] \
+    [expr {$column_x0 + $lane_width}] $core_y1]
+  incr index
+}

@@ -1,0 +1,80 @@
+source [file join [file dirname [info script]] columns.tcl]
+
+proc place_row {names layer x_start x_end y} {
+  set pitch [expr {($x_end - $x_start) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set x [expr {$x_start + ($index + 0.5) * $pitch}]
+    if {$name ne ""} {
+      place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    }
+    incr index
+  }
+}
+
+proc place_column {names layer x y_start y_end} {
+  set pitch [expr {($y_end - $y_start) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set y [expr {$y_start + ($index + 0.5) * $pitch}]
+    if {$name ne ""} {
+      place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    }
+    incr index
+  }
+}
+
+proc bus {name first last} {
+  set bits {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# north, one lane over each column: unary cells, binary LSBs, sign, clock in the middle
+set index 0
+foreach lane $lanes {
+  set names [concat [bus lane_${lane}_data 0 34] lane_${lane}_clk [bus lane_${lane}_data 35 69]]
+  set x_start [expr {$lane_x0 + $index * $lane_width}]
+  place_row $names M5 $x_start [expr {$x_start + $lane_width}] $die_y1
+  incr index
+}
+
+# west and east, the pass-through bus in bit order from the south on M6, above the SRAMs
+set rx_in_names [concat [bus rx_in 0 127] clk_rx [bus rx_in 128 255]]
+set rx_out_names [concat [bus rx_out 0 127] {{}} [bus rx_out 128 255]]
+place_column $rx_in_names M6 0 $core_y0 $core_y1
+place_column $rx_out_names M6 $die_x1 $core_y0 $core_y1
+
+# south, samples by lane west of clk_dac, register port east of it, scan at the east end
+set centre [expr {$die_x1 / 2.0}]
+set gap 2.0
+set samples [concat [bus s_axis_tdata 0 15] [bus s_axis_tdata 32 47] [bus s_axis_tdata 16 31] \
+  [bus s_axis_tdata 48 63] s_axis_tvalid rst_dac_n]
+place_row $samples M5 $lane_x0 [expr {$centre - $gap}] 0
+place_pin -pin_name clk_dac -layer M5 -location [list $centre 0] -force_to_die_boundary
+
+set scan_ports [concat scan_en [bus scan_in 0 15] [bus scan_out 0 15]]
+set scan_start [expr {$core_x1 - $rx_width - 0.6 * [llength $scan_ports]}]
+set register_port [concat clk_cfg rst_cfg_n cfg_req cfg_we [bus cfg_addr 0 15] [bus cfg_wdata 0 31] \
+  cfg_ack cfg_err [bus cfg_rdata 0 31]]
+place_row $register_port M5 [expr {$centre + $gap}] [expr {$scan_start - $gap}] 0
+place_row $scan_ports M5 $scan_start [expr {$core_x1 - $rx_width}] 0
+
+# every port must have been placed above
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  set placed 0
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ne "NONE"} {
+      set placed 1
+    }
+  }
+  if {!$placed} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  utl::error FLW 901 "ports without a pin: $unplaced"
+}
