@@ -19,3 +19,18 @@ endef
 
 # place and route through the stock flow's makefile
 PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+
+# a script of flow/ in a session of its own on one database: script,
+# database, report, settings for the script
+define run_layout_script
+	@echo "$(notdir $(1)) on $(notdir $(2)): $(3)"
+	@$(4) LAYOUT_ODB=$(2) LAYOUT_REPORT=$(3) LAYOUT_LIBS_slow="$(SLOW_LIBS) $(MACRO_LIBS)" LAYOUT_LIBS_fast="$(FAST_LIBS) $(MACRO_LIBS)" \
+	  $(PNR_EXE) -threads $(THREADS) -exit $(1) > $(3).log 2>&1 || { tail -30 $(3).log; exit 1; }
+endef
+
+# the DEF of a database, for sign-off and pictures: database, DEF
+define write_layout
+	mkdir -p $(dir $(2))
+	LAYOUT_ODB=$(1) LAYOUT_DEF=$(2) $(PNR_EXE) -threads $(THREADS) -exit flow/write_layout.tcl > $(2).log 2>&1 \
+	  || { tail -30 $(2).log; exit 1; }
+endef
