@@ -7,7 +7,7 @@ DESIGN_TOP = rfdac
 SECOND_ORDER_LEVELS ?= 6
 THREADS ?= 8
 
-BUILD = build/$(DESIGN_TOP)
+BUILD ?= build/$(DESIGN_TOP)
 SYNTH_DIR = $(BUILD)/synth
 STAMPS = $(BUILD)/stamps
 
@@ -15,6 +15,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/tools.mk
+include tools/equiv.mk
 
 # sources and functional constraints as design.json lists them
 design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
@@ -38,6 +39,12 @@ SLOW_LIBS = $(foreach vt,LVT RVT SLVT, \
   $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+FAST_LIBS = $(foreach vt,LVT RVT SLVT, \
+  $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+  $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
 CELL_LEFS = $(foreach vt,$(VT_TAGS),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACROS = fakeram_256x64 fakeram7_64x256
 MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT_LIBS)/$(macro).lib)
@@ -46,7 +53,7 @@ MACRO_LEFS = $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
 # DFFHQx4 and DFFLQx4 have no scan twin
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-.PHONY: all synth floorplan place image clean FORCE
+.PHONY: all synth floorplan place cts route final report image clean FORCE
 all: place
 
 # A stage reruns when the hash of its inputs changes. The stamp is rewritten
@@ -75,16 +82,23 @@ ORFS_WORK = $(CURDIR)/$(BUILD)/orfs
 RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN_TOP)/base
 REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN_TOP)/base
 LOGS = $(ORFS_WORK)/logs/asap7/$(DESIGN_TOP)/base
+# Fillers go in after routing, so they are plain fillers: decap cells
+# there can break spacing to the wires.
+FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
-  SDC_FILE=$(abspath $(SDC_FILE)) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  SDC_FILE=$(abspath $(SDC_FILE)) DONT_USE_CELLS="$(DONT_USE_CELLS)" FILL_CELLS="$(FILL_CELLS)" \
   PLACED_DEF=$(CURDIR)/$(BUILD)/placed.def $(PNR_FLOW_ARGS)
+
+# the hooks after placement read these
+export RFDAC_SDC = $(abspath $(SDC_FILE))
+export SCAN_CHAIN_FILE = $(CURDIR)/$(BUILD)/scan_chains.tsv
 
 FLOORPLAN_ODB = $(RESULTS)/2_floorplan.odb
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILES) flow/config.mk flow/outline.tcl flow/columns.tcl \
   flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl tools/tools.mk
 
-$(STAMPS)/floorplan.sha: FORCE
+$(STAMPS)/floorplan.sha: FORCE $(SYNTH_NETLIST)
 	$(call input_hash,$(FLOORPLAN_INPUTS),$(ORFS) $(TOOL_VERSIONS))
 
 $(FLOORPLAN_ODB): $(STAMPS)/floorplan.sha $(SYNTH_NETLIST)
@@ -98,17 +112,100 @@ $(FLOORPLAN_ODB): $(STAMPS)/floorplan.sha $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
 
 PLACED_ODB = $(RESULTS)/3_place.odb
-PLACE_INPUTS = $(FLOORPLAN_ODB) flow/config.mk flow/place.tcl tools/tools.mk
+PLACE_INPUTS = $(FLOORPLAN_ODB) flow/config.mk flow/place.tcl flow/global_place_post.tcl flow/lanes.tcl \
+  flow/lane_outputs.tcl flow/scan_stitch.tcl tools/tools.mk
 
-$(STAMPS)/place.sha: FORCE
+$(STAMPS)/place.sha: FORCE $(FLOORPLAN_ODB)
 	$(call input_hash,$(PLACE_INPUTS),$(ORFS) $(TOOL_VERSIONS))
 
 $(PLACED_ODB): $(STAMPS)/place.sha $(FLOORPLAN_ODB)
-	rm -f $(RESULTS)/[3-6]_* $(BUILD)/placed.def
+	rm -f $(RESULTS)/[3-6]_* $(BUILD)/placed.def $(SCAN_CHAIN_FILE)
 	$(ORFS) do-place
 	test -s $(BUILD)/placed.def
+	test -s $(SCAN_CHAIN_FILE)
 
 place: $(PLACED_ODB) $(BUILD)/placed.png
+
+# clock trees and timing repair at both corners
+CTS_ODB = $(RESULTS)/4_cts.odb
+CTS_DEF = $(BUILD)/cts/$(DESIGN_TOP).def
+CTS_INPUTS = $(PLACED_ODB) $(SDC_FILES) flow/config.mk flow/clock_prepare.tcl flow/clock_finish.tcl \
+  flow/flow_exceptions.tcl flow/lanes.tcl flow/forwarding.tcl tools/tools.mk
+
+$(STAMPS)/cts.sha: FORCE $(PLACED_ODB)
+	$(call input_hash,$(CTS_INPUTS),$(ORFS) $(TOOL_VERSIONS))
+
+$(CTS_ODB): $(STAMPS)/cts.sha $(PLACED_ODB)
+	rm -f $(RESULTS)/[4-6]_* $(CTS_DEF)
+	$(ORFS) do-cts
+	$(call write_layout,$@,$(CTS_DEF))
+
+cts: $(CTS_ODB)
+
+# Global routing is judged before detailed routing starts: the step fails
+# on overflow, and flow/route_gate.tcl stops the run where timing is far off.
+ROUTE_ODB = $(RESULTS)/5_route.odb
+ROUTE_DEF = $(BUILD)/route/$(DESIGN_TOP).def
+ROUTE_INPUTS = $(CTS_ODB) flow/config.mk flow/route_gate.tcl tools/tools.mk
+
+$(STAMPS)/route.sha: FORCE $(CTS_ODB)
+	$(call input_hash,$(ROUTE_INPUTS),$(ORFS) $(TOOL_VERSIONS))
+
+$(ROUTE_ODB): $(STAMPS)/route.sha $(CTS_ODB)
+	rm -f $(RESULTS)/[5-6]_* $(ROUTE_DEF)
+	$(ORFS) do-5_1_grt
+	$(call run_layout_script,flow/route_gate.tcl,$(RESULTS)/5_1_grt.odb,$(REPORTS)/5_route_gate.rpt)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_layout,$@,$(ROUTE_DEF))
+
+route: $(ROUTE_ODB)
+
+# fill, the final report and the GDS
+FINAL_DIR = $(BUILD)/final
+FINAL_INPUTS = $(ROUTE_ODB) flow/config.mk flow/final_setup.tcl tools/tools.mk
+
+$(STAMPS)/final.sha: FORCE $(ROUTE_ODB)
+	$(call input_hash,$(FINAL_INPUTS),$(ORFS) $(TOOL_VERSIONS))
+
+$(FINAL_DIR)/$(DESIGN_TOP).gds: $(STAMPS)/final.sha $(ROUTE_ODB)
+	rm -f $(RESULTS)/6_* $(FINAL_DIR)/$(DESIGN_TOP).*
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN_TOP).def
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN_TOP).v
+	cp $(RESULTS)/6_final.gds $@
+
+final: $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).png
+
+$(FINAL_DIR)/$(DESIGN_TOP).png: $(FINAL_DIR)/$(DESIGN_TOP).gds flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  PICTURE_FILE=$@ openroad -no_init -no_splash -threads $(THREADS) -exit flow/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+
+# Clock, timing and cell figures of the final layout in both modes, and in
+# func once more with the flow's exception on the lane clock pins, one corner
+# a session; the scan chains traced against the chain file.
+REPORT_DIR = $(FINAL_DIR)/reports
+SHIFT_SDC = $(abspath $(dir $(SDC_FILE))rfdac_scan_shift.sdc)
+REPORT_SCRIPTS = flow/clock_report.tcl flow/load_layout.tcl flow/lanes.tcl
+report: $(foreach mode,func shift flow,$(foreach corner,slow fast,$(REPORT_DIR)/$(mode)_$(corner).rpt)) \
+  $(REPORT_DIR)/scan.rpt
+
+$(REPORT_DIR)/func_%.rpt: $(FINAL_DIR)/$(DESIGN_TOP).gds $(REPORT_SCRIPTS) $(SDC_FILES)
+	mkdir -p $(REPORT_DIR)
+	$(call run_layout_script,flow/clock_report.tcl,$(RESULTS)/6_final.odb,$@,REPORT_CORNER=$*)
+
+$(REPORT_DIR)/shift_%.rpt: $(FINAL_DIR)/$(DESIGN_TOP).gds $(REPORT_SCRIPTS) $(SDC_FILES)
+	mkdir -p $(REPORT_DIR)
+	$(call run_layout_script,flow/clock_report.tcl,$(RESULTS)/6_final.odb,$@,REPORT_CORNER=$* REPORT_SDC=$(SHIFT_SDC))
+
+$(REPORT_DIR)/flow_%.rpt: $(FINAL_DIR)/$(DESIGN_TOP).gds $(REPORT_SCRIPTS) flow/flow_exceptions.tcl $(SDC_FILES)
+	mkdir -p $(REPORT_DIR)
+	$(call run_layout_script,flow/clock_report.tcl,$(RESULTS)/6_final.odb,$@,REPORT_CORNER=$* REPORT_FLOW_EXCEPTIONS=1)
+
+$(REPORT_DIR)/scan.rpt: $(FINAL_DIR)/$(DESIGN_TOP).gds flow/scan_check.tcl flow/lanes.tcl $(SCAN_CHAIN_FILE)
+	mkdir -p $(REPORT_DIR)
+	$(call run_layout_script,flow/scan_check.tcl,$(RESULTS)/6_final.odb,$@)
 
 # picture of the placed design
 image: $(BUILD)/placed.png
@@ -116,6 +213,10 @@ image: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(PLACED_ODB) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/placed.def PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	  PICTURE_FILE=$@ openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# equivalence, own checks and the CI steps
+include tests/ci.mk
+include tests/verify.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -81,15 +81,17 @@ set cfg_outputs [need get_ports {cfg_ack cfg_err cfg_rdata[*]}]
 set_output_delay {*}$cfg_timing -min 0 $cfg_outputs
 set_output_delay {*}$cfg_timing -max 4500 $cfg_outputs
 
-# Each scan chain stays in one clock domain, and scan insertion picks which, so every scan port
-# gets 40% of the period against each clock and the domain that it reaches decides.
-set scan_inputs [need get_ports {scan_in[*]}]
-set scan_outputs [need get_ports {scan_out[*]}]
-foreach {timing budget} [list $dac_timing 376.4 $rx_timing 406.8 $cfg_timing 4000] {
-    set_input_delay {*}$timing -add_delay -min 0 $scan_inputs
-    set_input_delay {*}$timing -add_delay -max $budget $scan_inputs
-    set_output_delay {*}$timing -add_delay -min 0 $scan_outputs
-    set_output_delay {*}$timing -add_delay -max $budget $scan_outputs
+# scan ports, each against the clock of its own chain: the layout stitches chains 0 to 12
+# on clk_dac, 13 and 14 on clk_rx and 15 on clk_cfg
+foreach {first last timing budget} [list 0 12 $dac_timing 376.4 13 14 $rx_timing 406.8 15 15 $cfg_timing 4000] {
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        set scan_input [need get_ports "scan_in\[$chain\]"]
+        set scan_output [need get_ports "scan_out\[$chain\]"]
+        set_input_delay {*}$timing -min 0 $scan_input
+        set_input_delay {*}$timing -max $budget $scan_input
+        set_output_delay {*}$timing -min 0 $scan_output
+        set_output_delay {*}$timing -max $budget $scan_output
+    }
 }
 
 # The timer lists a forwarded clock's own pin as an output with no delay, although the lane window

@@ -219,3 +219,117 @@ reset from its synchronized view of the other. While in reset, and after
 leaving it until it has seen the request low, the clk_dac side answers every
 request with an error and performs none. CTRL.mute, STATUS.muted and
 STATUS.dac_ready cross through bit synchronizers.
+
+The clocks are one per port in scan shift, so that the crossings between
+clk_cfg and clk_dac stay crossings there and keep their bound instead of
+becoming same-clock paths that miss hold.
+
+Modes
+-----
+
+==========  ============  ==============================================  ===========================================
+Mode        Constant      Clocks                                          Timed
+==========  ============  ==============================================  ===========================================
+func        scan_en = 0   clk_dac, four lane clocks, clk_rx, clk_cfg      every path at the specification's budgets
+scan_shift  scan_en = 1   scan_clk_dac, scan_clk_rx, scan_clk_cfg, 10 ns  shift paths, scan ports at 40% of the period
+==========  ============  ==============================================  ===========================================
+
+There are 16 scan chains. A chain stays within one clock domain and never
+ends on the first stage of a synchronizer. The scan ports, scan_en and the
+test pin of every clock gate are in the RTL, with scan_out tied low until
+the chains are stitched in the layout.
+
+Lane window
+-----------
+
+Each lane's 70 output flip-flops and its clock forwarding chain hang on one
+leaf net of the clk_dac tree, so the data and the lane clock part only below
+that net. The lane clock is clk_dac inverted, and its falling edge marks the
+half-period point between two capture edges. Every data bit must reach its
+pin within 35 ps of that edge. With 28 ps of setup and 8 ps of hold
+uncertainty, the data must therefore arrive between 27 ps before and 7 ps
+after the lane clock's falling edge, at SS and at FF.
+
+With a data path D (clock-to-output of the flip-flop and the port buffer)
+and a forwarding path C below the shared net, and the 5% derates applied to
+both, the window gives:
+
+.. code-block:: text
+
+   1.05 D - 0.95 C <= 7 ps
+   0.95 D - 1.05 C >= -27 ps
+
+In RVT, D is about 134 ps at SS, which leaves C a band from 140.7 to 146.9 ps,
+narrower than the spread of the leaf net. In SLVT, D is about 81 ps and C may
+lie between 82.2 and 99.0 ps. The output flip-flops, their port buffers and
+the four forwarding chains are therefore SLVT, about 1% of the instances, and
+each chain is sized for about 91 ps at SS. Because the kit's flip-flops have
+only an inverted output, each output register holds the complement of its
+code, so that no inverter stands between the flip-flop and its port buffer. A
+lane that misses its window is trimmed by a scripted ECO from the measured
+delays.
+
+The array's own setup then has 470.6 - 35 - 70 = 366 ps to spare and its
+hold 470.6 - 35 - 50 = 386 ps, less the duty-cycle error of the forwarding
+chain, which the per-lane skew report states at SS and FF.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1 with the long side north, sized from the
+synthesized area for 50% utilization of the core. The data flows from south
+to north and the lanes lie side by side from west to east, so the core is cut
+into four lane columns between two RX columns.
+
+=========================  =================================================
+Region                     Content
+=========================  =================================================
+west RX column, 6 um       first RX rank, under the rx_in pins
+east RX column, 6 um       second RX rank, under the rx_out pins
+south strip, 10.8 um       s_axis register, alignment, register port
+droop band                 each lane's droop SRAM with its predistorter
+middle band                the two encoders, each across its array's columns
+cell-error band            each lane's cell-error SRAM with its error adder
+north strip, 8.64 um       each lane's output registers and clock chain
+=========================  =================================================
+
+Each SRAM sits against one side of its lane column with its pin edge (west,
+M4) towards the lane's logic, so the I-even and Q-even macros are placed R0
+at the east side of their columns and the I-odd and Q-odd macros MY at the
+west side. The channel beside a cell-error SRAM (33.25 um wide in a column of
+about 51 um) is then about 17 um, wider than the 14 um below which rows get no
+taps. Along each pin edge a soft keep-out leaves room for about five hold
+buffers an input pin. No macro enters the RX columns, and the RX bus crosses
+the die on M6 and above, over the SRAMs.
+
+Pins: the lanes on the north edge in the order I-even, I-odd, Q-even, Q-odd
+from the west, each with unary cells 0 to 62, then the binary LSBs and the
+sign, and its lane clock in the middle of its 71 pins; rx_in on the west edge
+in bit order with clk_rx in the middle, and rx_out on the east edge in the
+same order; on the south edge clk_dac at the centre, s_axis west of it, the
+register port and clk_cfg east of it, and the scan ports at the east end.
+Signals use M1 to M7. The supply grid has M1 and M2 rails, straps on M5 to
+M7, and an M8 and M9 mesh whose M9 straps are the block's supply pins; the
+SRAMs' M4 supply pins are reached by M5 straps in a macro grid. The static
+drop is limited to 2% per rail, with 5 mW for each fakeram7_64x256 and 3 mW
+for each fakeram_256x64 added to the workload's power.
+
+Size
+----
+
+The first synthesis of the full RTL, at 0.941 ns with SECOND_ORDER_LEVELS at
+6, gave 34,490 cells and 7,061 registers. The tree levels with second-order
+shaping move the size most. Each setting was synthesized and placed with the
+same flow (make place with SECOND_ORDER_LEVELS set on the command line):
+
+===================  ==================  ====================================
+SECOND_ORDER_LEVELS  Cells at synthesis  Placed instances, taps included
+===================  ==================  ====================================
+4                    31,907              39,106
+5                    34,306              41,787
+6                    39,304              46,424
+===================  ==================  ====================================
+
+The clock trees and hold repair add several thousand instances after
+placement, so 6 comes nearest the planned 50,000 placed instances and is
+kept. Throughput and latency do not depend on the setting.

@@ -30,3 +30,23 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place_post.tcl
+
+# timing at both corners, the macros' typical views in each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# clock tree, in SLVT buffers: left to choose, the tree builder took RVT
+# and added about 100 ps of insertion to clk_dac
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+                      BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export PRE_CTS_TCL = $(DESIGN_DIR)/clock_prepare.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/clock_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MIN_CLK_ROUTING_LAYER = M5
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_setup.tcl

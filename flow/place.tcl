@@ -28,4 +28,44 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# macros inside the core, on the site grid and only mirrored
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set illegal {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {![$inst isFixed]} {
+    lappend illegal "$name is [$inst getPlacementStatus]"
+  } elseif {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend illegal "$name outside the core"
+  } elseif {([$box xMin] - [$core xMin]) % [$site getWidth] || ([$box yMin] - [$core yMin]) % [$site getHeight]} {
+    lappend illegal "$name off the site grid"
+  } elseif {[$inst getOrient] ni {R0 MX MY R180}} {
+    lappend illegal "$name turned [$inst getOrient]"
+  }
+}
+if {[llength $illegal] > 0} {
+  utl::error FLW 931 "illegal macro placement: [join $illegal {, }]"
+}
+
+# A supply pin left off its net escapes the grid check, which follows the net's shapes.
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $type)} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $loose] > 0} {
+  utl::error FLW 932 "[llength $loose] supply pins off their supply net: [join [lrange $loose 0 9] {, }]"
+}
+
 write_def $::env(PLACED_DEF)

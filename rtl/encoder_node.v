@@ -50,7 +50,8 @@ module encoder_node #(
       assign up_odd = ~sign_odd;
 
       always @(posedge clk) begin
-        assert (reset || mute || (!active_even || forced_even) && (!active_odd || forced_odd));
+        if (reset === 1'b0 && mute === 1'b0)
+          assert ((!active_even || forced_even) && (!active_odd || forced_odd));
       end
     end else if (SECOND_ORDER != 0) begin : second_order
       reg signed [3:0] state_x1;

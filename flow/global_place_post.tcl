@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] lane_outputs.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -1,0 +1,79 @@
+# clocks as design.json lists them
+CLOCK_PORTS ?= $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("design.json"))["clocks"]))')
+
+# scan ports, held at 0 and left out of the equivalence check
+SCAN_ENABLE = scan_en
+SCAN_OUTPUTS = scan_out
+
+.PHONY: check-tools equiv check-model check-floorplan check-floorplan-selftest signoff-function signoff-early ci
+
+# executables and flow scripts that CI takes from the machine
+check-tools:
+	@missing=""; \
+	for tool in $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) openroad signoff; do \
+	  command -v $$tool > /dev/null || missing="$$missing $$tool"; \
+	done; \
+	test -f $(FLOW_HOME)/Makefile || missing="$$missing $(FLOW_HOME)/Makefile"; \
+	if [ -n "$$missing" ]; then echo "not found:$$missing"; exit 1; fi; \
+	echo "found: $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) openroad signoff $(FLOW_HOME)"
+
+# equivalence of the placed netlist with the RTL
+EQUIV_DIR = $(BUILD)/equiv
+
+equiv: $(PLACED_ODB) $(SYNTH_NETLIST)
+	$(run_equivalence)
+
+# reference model: its own checks, and the committed cases as it writes them
+CASES_COPY = $(BUILD)/cases_copy
+
+check-model:
+	timeout 1800 python3 model/check_encoder.py
+	rm -rf $(CASES_COPY)
+	mkdir -p $(CASES_COPY)/model $(CASES_COPY)/tests/cases
+	cp model/*.py $(CASES_COPY)/model/
+	timeout 600 python3 $(CASES_COPY)/model/make_cases.py
+	test -n "$$(find tests/cases -type f)"
+	diff -r tests/cases $(CASES_COPY)/tests/cases
+	@echo "tests/cases: regenerated without a difference"
+
+# floorplan and scan targets on the placed design
+check_floorplan = env CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" FLOW_CONFIG=flow/config.mk \
+  timeout 600 openroad -no_init -no_splash -threads $(THREADS) -exit flow/check_floorplan.tcl
+
+check-floorplan: $(PLACED_ODB)
+	status=0; CHECK_DEF=$(BUILD)/placed.def $(check_floorplan) > $(BUILD)/check_floorplan.log 2>&1 || status=$$?; \
+	  grep -E '^(PASS|FAIL) |passed, ' $(BUILD)/check_floorplan.log || tail -20 $(BUILD)/check_floorplan.log; \
+	  exit $$status
+
+check-floorplan-selftest: $(PLACED_ODB)
+	python3 tests/check_floorplan_selftest.py $(BUILD)/placed.def $(BUILD)/floorplan_selftest -- $(check_floorplan)
+
+# sign-off groups that CI runs, to which the bench's later checks are added
+SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
+SIGNOFF_OUT ?= build/signoff
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_function -j $(THREADS)
+
+signoff-early: $(PLACED_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(SIGNOFF_OUT)/ci_early -j $(THREADS)
+
+# Every step runs even after one fails, so that one failure hides no other,
+# and the times of the steps are printed at the end.
+CI_THREADS = 4
+CI_STEPS = signoff-function check-model place equiv signoff-early check-floorplan check-floorplan-selftest
+
+ci:
+	@mkdir -p $(BUILD)
+	@: > $(BUILD)/ci_times.txt; failed=0; ci_start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; start=$$(date +%s); verdict=PASS; \
+	  $(MAKE) --no-print-directory THREADS=$(CI_THREADS) $$step || verdict=FAIL; \
+	  [ $$verdict = PASS ] || failed=$$((failed + 1)); \
+	  printf '%-26s %-4s %6d s\n' $$step $$verdict $$(($$(date +%s) - start)) >> $(BUILD)/ci_times.txt; \
+	done; \
+	echo "=== times"; cat $(BUILD)/ci_times.txt; \
+	printf '%-26s %-4s %6d s\n' total '' $$(($$(date +%s) - ci_start)); \
+	echo "$$(($(words $(CI_STEPS)) - failed)) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
