@@ -217,6 +217,7 @@ $(BUILD)/placed.png: $(PLACED_ODB) flow/picture.tcl
 # equivalence, own checks and the CI steps
 include tests/ci.mk
 include tests/verify.mk
+include flow/reports.mk
 
 clean:
 	rm -rf $(BUILD)
