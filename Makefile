@@ -223,3 +223,18 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# The whole sign-off run on the final layout, then the project's own checks.
+# Every check runs, and the target fails if any of them failed.
+OWN_CHECKS = report check-scan check-scan-selftest check-xprop check-xprop-selftest \
+  lane-skew-report lane-skew-selftest cell-report cell-report-selftest check-floorplan
+SIGNOFF_RUN_OUT = build/signoff/$(DESIGN_TOP)
+
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN_OUT) -j $(THREADS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	exit $$status

@@ -333,3 +333,13 @@ SECOND_ORDER_LEVELS  Cells at synthesis  Placed instances, taps included
 The clock trees and hold repair add several thousand instances after
 placement, so 6 comes nearest the planned 50,000 placed instances and is
 kept. Throughput and latency do not depend on the setting.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 21f6609. At the freeze, synthesis at 0.941 ns
+gives 39,296 cells with 5,503.5 um2 of standard-cell area, and the eight
+macros take 9,033.4 um2. The outline is frozen with the RTL at 217.728 by
+136.080 um (die) and 215.568 by 133.920 um (core). A later change to the RTL
+needs a reason from a report, a review or a failing test, and is recorded in
+the runs.

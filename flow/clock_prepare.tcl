@@ -54,7 +54,7 @@ set previous $source
 while {$trunk_y + $trunk_step / 2 < $spine_y} {
   set inst [clock_cell clock_trunk_$index BUFx12f_ASAP7_75t_SL $trunk_x $trunk_y]
   [$inst findITerm A] connect $previous
-  set previous [clock_net clock_trunk_$index]
+  set previous [clock_net clock_trunk_${index}_net]
   [$inst findITerm Y] connect $previous
   lappend kept_cells [$inst getName]
   lappend clock_nets [$previous getName]
@@ -65,10 +65,10 @@ while {$trunk_y + $trunk_step / 2 < $spine_y} {
 # spine under the north strip
 set spine [clock_cell clock_spine BUFx16f_ASAP7_75t_SL $trunk_x $spine_y]
 [$spine findITerm A] connect $previous
-set spine_net [clock_net clock_spine]
+set spine_net [clock_net clock_spine_net]
 [$spine findITerm Y] connect $spine_net
 lappend kept_cells clock_spine
-lappend clock_nets clock_spine
+lappend clock_nets clock_spine_net
 
 # Each lane's output flops and its forwarding chain share one leaf net,
 # branched from the spine at the lane centre, so the data and the lane

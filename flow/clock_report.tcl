@@ -82,6 +82,7 @@ unset_timing_derate
 
 line $channel ""
 line $channel "clock          registers  insertion min..max     skew"
+set tree_figures {}
 foreach clock [get_clocks -quiet {clk_* scan_clk_*}] {
   set clock [get_name $clock]
   set arrivals {}
@@ -94,6 +95,24 @@ foreach clock [get_clocks -quiet {clk_* scan_clk_*}] {
   set arrivals [lsort -real $arrivals]
   line $channel [format "%-14s %9d %8.1f..%-8.1f %8.1f ps" $clock [llength $arrivals] \
     [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  dict set tree_figures $clock [list [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+
+# insertion and skew limits of the specification
+set tree_failures 0
+foreach {clock insertion_limit skew_limit} {clk_dac 350.0 80.0 clk_rx 350.0 {}} {
+  if {![dict exists $tree_figures $clock]} {
+    continue
+  }
+  lassign [dict get $tree_figures $clock] insertion skew
+  set verdict [expr {$insertion <= $insertion_limit ? "PASS" : "FAIL"}]
+  line $channel [format "%s %s insertion %.1f ps (at most %.0f)" $verdict $clock $insertion $insertion_limit]
+  incr tree_failures [expr {$verdict eq "FAIL"}]
+  if {$skew_limit ne ""} {
+    set verdict [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
+    line $channel [format "%s %s skew %.1f ps (at most %.0f)" $verdict $clock $skew $skew_limit]
+    incr tree_failures [expr {$verdict eq "FAIL"}]
+  }
 }
 set arrivals {}
 foreach inst [$block getInsts] {
@@ -165,3 +184,7 @@ line $channel ""
 line $channel [format "cells %d (SLVT %.1f%%), taps and endcaps %d, utilization %.1f%% of the core" $cells \
   [expr {100.0 * $slvt / $cells}] $taps [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 close $channel
+
+if {$tree_failures > 0} {
+  utl::error FLW 983 "$tree_failures clock tree limits missed, see $::env(LAYOUT_REPORT)"
+}

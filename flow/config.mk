@@ -38,9 +38,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # clock tree, in SLVT buffers: left to choose, the tree builder took RVT
-# and added about 100 ps of insertion to clk_dac
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+# and added about 100 ps of insertion to clk_dac. Leaves of BUFx4 driving
+# twenty flops gave clock pins 76 ps of slew at TT, over the 60 ps limit, so
+# the smallest buffer is BUFx6f and the leaf clusters are kept small.
+export CTS_BUF_LIST = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
                       BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 40
 export PRE_CTS_TCL = $(DESIGN_DIR)/clock_prepare.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -54,7 +54,7 @@ proc build_forward_chain {lane stages} {
   foreach master [lrange $stages 1 end-1] {
     set inst [odb::dbInst_create $block [$db findMaster $master] lane_${lane}_forward_$index]
     [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block lane_${lane}_forward_$index]
+    set net [odb::dbNet_create $block lane_${lane}_forward_${index}_net]
     [$inst findITerm Y] connect $net
     incr index
   }

@@ -86,7 +86,7 @@ foreach lane $::lanes {
     # every lane flop drives the same load.
     set tap [odb::dbInst_create $block $tap_master scan_tap_${lane}_$bit]
     [$tap findITerm A] connect [[$flop findITerm QN] getNet]
-    [$tap findITerm Y] connect [odb::dbNet_create $block scan_tap_${lane}_$bit]
+    [$tap findITerm Y] connect [odb::dbNet_create $block scan_tap_${lane}_${bit}_net]
 
     slot [lindex $path end] $x $top $core $site_width rows $orients
     foreach inst [concat [lrange $path 1 end-1] $tap] {

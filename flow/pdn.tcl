@@ -23,9 +23,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # that the rule deck wants, so the cut pitch is set by hand.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
-# top mesh
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+# top mesh, at half the M7 pitch: the SRAMs draw most of the current, and a
+# 21.6 um mesh left 2.4% of drop at the droop SRAMs, over the 2% limit
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M7 M8}
 
 # default vias between M8 and M9 fail the GDS wire check
@@ -34,6 +35,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAMs, M5 straps over their M4 supply pins
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x256} \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -237,7 +237,7 @@ foreach entry $ordered {
     $scan_input connect $previous
     set previous [pin_net $block [$inst findITerm QN] scan_chain_${chain}_$position]
     if {[dict exists $lane_bit [$inst getName]]} {
-      set previous [$block findNet scan_tap_[dict get $lane_bit [$inst getName]]]
+      set previous [$block findNet scan_tap_[dict get $lane_bit [$inst getName]]_net]
       if {$previous eq "NULL"} {
         utl::error FLW 945 "lane flop [$inst getName] has no scan tap"
       }

@@ -1,10 +1,14 @@
 include = "signoff/rfdac.limits.toml"
 design = "design.json"
 
+# the layout under judgement; -D layout=FOLDER judges another build
+[vars]
+layout = "build/rfdac"
+
 [files]
-synth = "build/rfdac/synth/rfdac.v"
-def = "build/rfdac/final/rfdac.def"
-gds = "build/rfdac/final/rfdac.gds"
+synth = "$layout/synth/rfdac.v"
+def = "$layout/final/rfdac.def"
+gds = "$layout/final/rfdac.gds"
 
 [[mode]]
 name = "func"
