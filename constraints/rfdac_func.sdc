@@ -61,7 +61,9 @@ foreach lane {ie io qe qo} {
 }
 
 # The window is centred on the lane clock's falling edge that comes from the same clk_dac edge as
-# the launch, so setup is moved back one cycle to that edge and hold is moved with it.
+# the launch, so setup is moved back one cycle to that edge and hold is moved with it. The lane
+# clock is clk_dac inverted, which the testbench checks on every edge of every run, and the window
+# is derived in the plan (Blueberry-RFDAC plan, section Lane window).
 set_multicycle_path 0 -setup -from [need get_clocks clk_dac] -to [need get_clocks lane_*_clk]
 set_multicycle_path -1 -hold -from [need get_clocks clk_dac] -to [need get_clocks lane_*_clk]
 

@@ -74,6 +74,11 @@ dict for {name net} $::sram_clocks {
     [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
 estimate_parasitics -placement
+
+# Slew and load are repaired once more after the tree, with a fifth in hand:
+# the scan_en tree's INVx1 leaves reached 325 ps of slew at SS in sign-off's
+# extraction, over the library's 320 ps, where the flow's estimate was under.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing_helper
 detailed_placement
 size_lane_outputs
