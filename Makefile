@@ -238,3 +238,14 @@ signoff: final
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# The clock report must fail once its limits lie below the built trees.
+clock-report-selftest: $(FINAL_DIR)/$(DESIGN_TOP).gds $(REPORT_SCRIPTS)
+	mkdir -p $(REPORT_DIR)/selftest
+	status=0; \
+	CLOCK_INSERTION_LIMIT=100 CLOCK_SKEW_LIMIT=10 REPORT_CORNER=slow LAYOUT_CORNERS=slow LAYOUT_ODB=$(RESULTS)/6_final.odb \
+	  LAYOUT_REPORT=$(REPORT_DIR)/selftest/func_slow.rpt LAYOUT_LIBS_slow="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	  $(PNR_EXE) -threads $(THREADS) -exit flow/clock_report.tcl > $(REPORT_DIR)/selftest/func_slow.rpt.log 2>&1 || status=$$?; \
+	test $$status -ne 0 || { echo "the clock report passed limits of 100 ps and 10 ps"; exit 1; }; \
+	grep "^FAIL clk_dac insertion" $(REPORT_DIR)/selftest/func_slow.rpt; \
+	grep "^FAIL clk_dac skew" $(REPORT_DIR)/selftest/func_slow.rpt

@@ -100,7 +100,13 @@ foreach clock [get_clocks -quiet {clk_* scan_clk_*}] {
 
 # insertion and skew limits of the specification
 set tree_failures 0
-foreach {clock insertion_limit skew_limit} {clk_dac 350.0 80.0 clk_rx 350.0 {}} {
+set insertion_limit 350.0
+set skew_limit 80.0
+if {[info exists ::env(CLOCK_INSERTION_LIMIT)]} {
+  set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
+  set skew_limit $::env(CLOCK_SKEW_LIMIT)
+}
+foreach {clock insertion_limit skew_limit} [list clk_dac $insertion_limit $skew_limit clk_rx $insertion_limit {}] {
   if {![dict exists $tree_figures $clock]} {
     continue
   }

@@ -1,0 +1,119 @@
+Runs
+====
+
+Every layout run of the block, on 2026-12-21, with the figures that decided
+the next step. Slacks are the worst at SS unless stated. "Flow" figures come
+from the flow's own timer (``make report``, router extraction, propagated
+clocks); "sign-off" figures from ``signoff run``. Each record named in the
+last column gives the paths and the diagnosis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 9 9 9 8 6 12 23
+
+   * - Run
+     - Build
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area
+     - Outcome
+   * - place-1
+     - first full RTL, commit a3e3b04 before the lane fix
+     - placement
+     - -45.3 ps
+     - -3,752 ps
+     - -8.0 ps (ideal clocks)
+     - n/a
+     - n/a
+     - 5,464.8 um2 at synthesis
+     - every miss on the lane windows; output registers now hold the
+       complement (2026-12-21-first-placement)
+   * - size-4, size-5
+     - SECOND_ORDER_LEVELS 4 and 5
+     - placement
+     - not judged
+     - not judged
+     - not judged
+     - n/a
+     - n/a
+     - 39,106 and 41,787 instances
+     - setting 6 kept (plan, section Size)
+   * - route-1
+     - 21f6609 working tree, 09:13
+     - GDS
+     - +4.8 ps (flow)
+     - 0
+     - +0.1 ps (flow)
+     - 0
+     - 0 (router)
+     - 6,568 um2
+     - sign-off timing only: setup +0.8 ps, hold -24.3 ps, 35 clock pins over
+       60 ps at TT
+   * - route-2
+     - 21f6609 working tree, 09:51
+     - GDS
+     - +5.8 ps (flow)
+     - 0
+     - +0.2 ps (flow)
+     - 0
+     - 0 (router)
+     - 6,568.1 um2
+     - full1: 18 checks pass; nets named like cells stop eight checks
+       (2026-12-21-routing-and-signoff)
+   * - route-3
+     - unique net names, 10:13
+     - GDS
+     - +1.1 ps (sign-off)
+     - 0
+     - +0.18 ps (sign-off)
+     - 0
+     - pass
+     - 6,568.1 um2
+     - full2: 26 checks pass; ir 2.36% and TT clock slew 76 ps fail
+       (2026-12-21-routing-and-signoff)
+   * - route-4
+     - smaller clock leaves and denser top mesh, commit 4ef0727
+     - GDS
+     - FULL3_SETUP
+     - 0
+     - FULL3_HOLD
+     - 0
+     - FULL3_DRC
+     - FULL3_AREA
+     - FULL3_OUTCOME
+
+Sign-off report excerpts: ``signoff-2026-12-21-full2.txt`` (route-3) and
+``signoff-2026-12-21-full3.txt`` (route-4). ``signoff.csv`` holds the main
+figures of the last whole run, written by ``signoff run --record``.
+
+Verification notes
+------------------
+
+Two mutants of the sign-off draw survive every bench run. Both change logic
+that no legal input can observe, so no test was added for them:
+
+- ``encoder_reset[0]`` stuck at 0 (``rtl/rfdac.v``). Every muted beat clears
+  the encoder states as it passes each level, and the chain is muted for at
+  least the reset synchronizer's two cycles and the mute synchronizer's two
+  after rst_dac_n, so the encoder's own reset only repeats what the muted
+  beats do.
+- ``u_cfg.accept`` stuck at 1 as the load enable of ``table_write_data``
+  (``rtl/cfg_port.v``). The register then follows cfg_wdata in every cycle,
+  but the protocol holds cfg_wdata with cfg_req until cfg_ack, and the
+  clk_dac side takes the data only after it has seen the request.
+
+Known weaknesses:
+
+- The encoder's state assertions read the registers from time zero, so a
+  simulation that starts from random register contents can fail them before
+  reset acts. The four-state bench enables assertions only once reset has
+  acted.
+- The scan shift and four-state simulations run on the final netlist, so
+  they run in ``make signoff`` and not in CI, which stops at placement.
+- The sign-off DRC deck ran on 62 of the die's 308 windows.
+- The lane windows and SS hold pass with less than 2 ps; a different
+  extraction can move them by that much.
