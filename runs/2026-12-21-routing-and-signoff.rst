@@ -68,3 +68,28 @@ Open after full2
 - The lane windows pass with 0.2 ps at SS (hold side) and 1.3 ps at FF
   (setup side). Both corners pull the forwarding chain in opposite
   directions, so trimming one lane cannot widen both.
+
+Fixes and result
+----------------
+
+- Clock leaves now start at BUFx6f, with clusters of 16 sinks within 40 um
+  (``flow/config.mk``). On that build sign-off clocks passed 22 of 22, with
+  the worst clock pin at 50 ps of slew at TT.
+- The M8/M9 mesh runs at a 10.8 um pitch and the SRAM grid's M5 straps at
+  2.7 um (``flow/pdn.tcl``). Static drop fell from 2.36% to 1.19%.
+- The next whole run (full3) failed electrical alone: 9 scan-enable pins
+  behind INVx1 leaves had 323 ps of slew at SS against the library's 320 ps,
+  where the flow's estimate had them under. ``repair_design`` after the tree
+  now keeps a fifth of the limit in hand.
+- ``make signoff`` on that build (full4) gave SIGNOFF PASS with 29 checks,
+  and every own check passed.
+
+==========================  ===============  ===============
+Check                       full3            full4
+==========================  ===============  ===============
+electrical                  FAIL, 323 ps     PASS
+ir                          PASS, 1.19%      PASS, 1.20%
+clocks                      PASS             PASS
+setup, hold (worst)         +1.0, +0.16 ps   +1.0, +0.16 ps
+verdict                     FAIL             PASS
+==========================  ===============  ===============

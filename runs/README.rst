@@ -78,16 +78,29 @@ last column gives the paths and the diagnosis.
    * - route-4
      - smaller clock leaves and denser top mesh, commit 4ef0727
      - GDS
-     - FULL3_SETUP
+     - +1.0 ps (sign-off)
      - 0
-     - FULL3_HOLD
+     - +0.16 ps (sign-off)
      - 0
-     - FULL3_DRC
-     - FULL3_AREA
-     - FULL3_OUTCOME
+     - pass
+     - 6,585.4 um2
+     - full3: 27 checks pass; electrical fails on 9 scan-enable pins at
+       323 ps of slew against 320 ps; ir 1.19%, clocks pass
+   * - route-5
+     - slew repair with margin after the tree, commit ed0107c
+     - GDS
+     - +1.0 ps (sign-off)
+     - 0
+     - +0.16 ps (sign-off)
+     - 0
+     - pass
+     - 6,584.9 um2
+     - full4 (``make signoff``): SIGNOFF PASS, 29 checks, and every own
+       check passes
 
-Sign-off report excerpts: ``signoff-2026-12-21-full2.txt`` (route-3) and
-``signoff-2026-12-21-full3.txt`` (route-4). ``signoff.csv`` holds the main
+Sign-off report excerpts: ``signoff-2026-12-21-full2.txt`` (route-3),
+``signoff-2026-12-21-full3.txt`` (route-4) and ``signoff-2026-12-21-full4.txt``
+(route-5). ``signoff.csv`` holds the main
 figures of the last whole run, written by ``signoff run --record``.
 
 Verification notes
