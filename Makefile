@@ -53,7 +53,7 @@ MACRO_LEFS = $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
 # DFFHQx4 and DFFLQx4 have no scan twin
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-.PHONY: all synth floorplan place cts route final report image clean FORCE
+.PHONY: all synth floorplan place cts route final report views image clean FORCE
 all: place
 
 # A stage reruns when the hash of its inputs changes. The stamp is rewritten
@@ -249,3 +249,19 @@ clock-report-selftest: $(FINAL_DIR)/$(DESIGN_TOP).gds $(REPORT_SCRIPTS)
 	test $$status -ne 0 || { echo "the clock report passed limits of 100 ps and 10 ps"; exit 1; }; \
 	grep "^FAIL clk_dac insertion" $(REPORT_DIR)/selftest/func_slow.rpt; \
 	grep "^FAIL clk_dac skew" $(REPORT_DIR)/selftest/func_slow.rpt
+
+# Hand-off views of the routed block: the abstract, a timing view and the
+# parasitics for each corner, each corner in a session of its own, and the
+# GDS, netlist and constraints beside them.
+VIEW_DIR = $(BUILD)/views
+
+views: $(VIEW_DIR)/$(DESIGN_TOP)_slow.lib $(VIEW_DIR)/$(DESIGN_TOP)_fast.lib
+
+$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_DIR)/$(DESIGN_TOP).gds flow/write_views.tcl flow/load_layout.tcl $(SDC_FILES)
+	mkdir -p $(VIEW_DIR)
+	$(call run_layout_script,flow/write_views.tcl,$(RESULTS)/6_final.odb,$(VIEW_DIR)/$(DESIGN_TOP)_$*,\
+	  VIEW_CORNER=$* VIEW_SDC_DIR=$(abspath $(VIEW_DIR))/sdc_$* VIEW_LIB=$@ VIEW_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_$*.spef $(if $(filter slow,$*),VIEW_LEF=$(VIEW_DIR)/$(DESIGN_TOP).lef))
+	test -s $@
+	test -s $(VIEW_DIR)/$(DESIGN_TOP)_$*.spef
+	cp $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).v $(VIEW_DIR)/
+	cp $(sort $(SDC_FILES)) $(VIEW_DIR)/

@@ -10,10 +10,14 @@ block on M8 and M9 only where its own straps leave room.
 Views
 -----
 
-``make final`` writes the GDS, the DEF and the Verilog netlist of the routed
-block to ``build/rfdac/final/``. The constraints are ``constraints/`` (one
-SDC for each mode). The abstract (LEF), the timing views (Liberty) and the
-SPEF are not built yet.
+``make views`` writes the hand-off views of the routed block to
+``build/rfdac/views/``: the GDS, the Verilog netlist, the abstract (LEF), a
+timing view (Liberty) and the parasitics (SPEF) at SS and at FF, and the
+constraints of both modes. Each timing view is written in a session that
+holds only its own corner, from the constraints without their input
+drivers, so the integrator's drivers are not counted twice. The SRAMs have
+only a typical view, so the timing views are estimates for paths through
+them.
 
 Edges
 -----
