@@ -118,3 +118,8 @@ max = 20
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline frozen with the RTL: 217.728 by 136.080 um, 1.6:1, from 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 29630
