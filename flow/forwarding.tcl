@@ -60,10 +60,19 @@ proc build_forward_chain {lane stages} {
   }
   $port_input connect $net
 
+  # The inverter stands 22 um west of the lane centre, beyond the lane's
+  # flops, and takes its clock from a branch of the leaf net. Its wires there
+  # and back add delay that changes little between corners, where the
+  # buffers' delay falls further from SS to FF than the flops' does.
+  set tap_x [expr {$centre - [lane_microns 22.0]}]
   set row 0
   foreach inst [lreverse [forward_chain $lane]] {
     join_lane_region $lane $inst
-    $inst setLocation [expr {$centre - [[$inst getMaster] getWidth] / 2}] [expr {$top - $row * $height}]
+    set x $centre
+    if {$inst eq $inverter} {
+      set x $tap_x
+    }
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$top - $row * $height}]
     $inst setPlacementStatus PLACED
     set net [[output_iterm $inst] getNet]
     assign_ndr -ndr clock_double -net [$net getName]
@@ -126,7 +135,7 @@ proc tune_forward_chains {candidates} {
 proc size_forward_chains {} {
   set inverter INVx2_ASAP7_75t_SL
   set middle BUFx2_ASAP7_75t_SL
-  set port_buffer [[[lindex [output_path "lane_[lindex $::lanes 0]_data\[0\]"] end] getMaster] getName]
+  set port_buffer $::lane_port_buffer
   set candidates {}
   for {set count 0} {$count <= 8} {incr count} {
     lappend candidates [chain_stages $inverter $middle $count $port_buffer]

@@ -32,12 +32,17 @@ proc bus {name first last} {
   return $bits
 }
 
-# north, one lane over each column: unary cells, binary LSBs, sign, clock in the middle
+# North, one lane over the middle of each column: unary cells, binary LSBs,
+# sign, clock in the middle. The pins stand eight M5 tracks apart, so that
+# the lane's flops under them, and the leaf net that clocks them, span about
+# half the column; the leaf's wire is most of the spread between a lane's bits.
+set lane_pin_pitch 0.384
 set index 0
 foreach lane $lanes {
   set names [concat [bus lane_${lane}_data 0 34] lane_${lane}_clk [bus lane_${lane}_data 35 69]]
-  set x_start [expr {$lane_x0 + $index * $lane_width}]
-  place_row $names M5 $x_start [expr {$x_start + $lane_width}] $die_y1
+  set centre [expr {$lane_x0 + ($index + 0.5) * $lane_width}]
+  set half [expr {[llength $names] * $lane_pin_pitch / 2.0}]
+  place_row $names M5 [expr {$centre - $half}] [expr {$centre + $half}] $die_y1
   incr index
 }
 
