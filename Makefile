@@ -53,7 +53,7 @@ MACRO_LEFS = $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
 # DFFHQx4 and DFFLQx4 have no scan twin
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-.PHONY: all synth floorplan place cts route final report views image clean FORCE
+.PHONY: all synth floorplan place cts route trim final report views image clean FORCE
 all: place
 
 # A stage reruns when the hash of its inputs changes. The stamp is rewritten
@@ -144,7 +144,7 @@ cts: $(CTS_ODB)
 
 # Global routing is judged before detailed routing starts: the step fails
 # on overflow, and flow/route_gate.tcl stops the run where timing is far off.
-ROUTE_ODB = $(RESULTS)/5_route.odb
+ROUTE_ODB = $(RESULTS)/5_routed.odb
 ROUTE_DEF = $(BUILD)/route/$(DESIGN_TOP).def
 ROUTE_INPUTS = $(CTS_ODB) flow/config.mk flow/route_gate.tcl tools/tools.mk
 
@@ -156,18 +156,53 @@ $(ROUTE_ODB): $(STAMPS)/route.sha $(CTS_ODB)
 	$(ORFS) do-5_1_grt
 	$(call run_layout_script,flow/route_gate.tcl,$(RESULTS)/5_1_grt.odb,$(REPORTS)/5_route_gate.rpt)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mv $(RESULTS)/5_route.odb $@
 	$(call write_layout,$@,$(ROUTE_DEF))
 
 route: $(ROUTE_ODB)
 
+# The forwarding chains are sized once more on the routed block, from the
+# window slack of each candidate at SS and at FF in sessions of their own,
+# and the changed cells are legalized and routed again. The final stage
+# reads the result under the router's usual name.
+TRIM_ODB = $(RESULTS)/5_route.odb
+TRIM_DIR = $(BUILD)/trim
+TRIM_INPUTS = $(ROUTE_ODB) $(SDC_FILES) flow/lane_trim.tcl flow/lanes.tcl flow/forwarding.tcl flow/load_layout.tcl tools/tools.mk
+
+$(STAMPS)/trim.sha: FORCE $(ROUTE_ODB)
+	$(call input_hash,$(TRIM_INPUTS),$(FILL_CELLS) $(TOOL_VERSIONS))
+
+$(TRIM_ODB): $(STAMPS)/trim.sha $(ROUTE_ODB)
+	rm -rf $@ $(RESULTS)/6_* $(TRIM_DIR)
+	mkdir -p $(TRIM_DIR)
+	cp $(ROUTE_ODB) $(TRIM_DIR)/round0.odb
+	$(call trim_round,0,1)
+	$(call trim_round,1,2)
+	cp $(TRIM_DIR)/round2.odb $@
+	cat $(TRIM_DIR)/round*.rpt
+
+trim: $(TRIM_ODB)
+
+# One round measures every candidate at SS and at FF and applies the best.
+# A second round sizes again on the wires that the first one rerouted.
+define trim_round
+	$(call run_layout_script,flow/lane_trim.tcl,$(TRIM_DIR)/round$(1).odb,$(TRIM_DIR)/round$(1)_slow.tsv,TRIM_MODE=measure LAYOUT_CORNERS=slow)
+	$(call run_layout_script,flow/lane_trim.tcl,$(TRIM_DIR)/round$(1).odb,$(TRIM_DIR)/round$(1)_fast.tsv,TRIM_MODE=measure LAYOUT_CORNERS=fast)
+	$(call run_layout_script,flow/lane_trim.tcl,$(TRIM_DIR)/round$(1).odb,$(TRIM_DIR)/round$(2).rpt,\
+	  TRIM_MODE=apply LAYOUT_CORNERS=slow TRIM_TABLES="$(TRIM_DIR)/round$(1)_slow.tsv $(TRIM_DIR)/round$(1)_fast.tsv" \
+	  TRIM_ODB=$(TRIM_DIR)/round$(2).odb FILL_CELLS="$(FILL_CELLS)")
+	test -s $(TRIM_DIR)/round$(2).odb
+endef
+
+
 # fill, the final report and the GDS
 FINAL_DIR = $(BUILD)/final
-FINAL_INPUTS = $(ROUTE_ODB) flow/config.mk flow/final_setup.tcl tools/tools.mk
+FINAL_INPUTS = $(TRIM_ODB) flow/config.mk flow/final_setup.tcl tools/tools.mk
 
-$(STAMPS)/final.sha: FORCE $(ROUTE_ODB)
+$(STAMPS)/final.sha: FORCE $(TRIM_ODB)
 	$(call input_hash,$(FINAL_INPUTS),$(ORFS) $(TOOL_VERSIONS))
 
-$(FINAL_DIR)/$(DESIGN_TOP).gds: $(STAMPS)/final.sha $(ROUTE_ODB)
+$(FINAL_DIR)/$(DESIGN_TOP).gds: $(STAMPS)/final.sha $(TRIM_ODB)
 	rm -f $(RESULTS)/6_* $(FINAL_DIR)/$(DESIGN_TOP).*
 	$(ORFS) do-finish
 	$(ORFS) do-gds
