@@ -254,6 +254,7 @@ include tests/ci.mk
 include tests/verify.mk
 include flow/reports.mk
 include flow/views.mk
+include flow/records.mk
 
 clean:
 	rm -rf $(BUILD)
