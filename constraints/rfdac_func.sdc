@@ -37,7 +37,8 @@ set cfg_clock clk_cfg
 source [file join $sdc_dir rfdac_common.sdc]
 
 # Until the tree is built the lane clocks are ideal and leave out their forwarding chains, so they
-# carry the 91 ps that each chain is sized for at SS. Propagated clocks ignore this latency.
+# carry 91 ps, the first sizing of each chain at SS. The trimmed chains take about 70 ps, and the
+# windows are judged only once the tree is built. Propagated clocks ignore this latency.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     set_clock_latency 91 [need get_clocks lane_*_clk]
 }

@@ -50,8 +50,9 @@ script and check.
      - With 5% derates an RVT output path leaves the lane window a band of
        6 ps, which the leaf net's spread uses up.
      - serious
-     - SLVT output flip-flops, port buffers and forwarding chains, on a
-       shared leaf net per lane, trimmed per lane by a scripted ECO.
+     - SLVT output flip-flops driving their pins and SLVT forwarding
+       chains, on a shared leaf net per lane, trimmed per lane by a scripted
+       stage on the routed block.
      - sign-off slack on lane data at SS and FF; the per-lane skew report
    * - R6
      - At unary counts of 61 to 63 the nodes on the path to the unused leaf
