@@ -82,8 +82,19 @@ module encoder #(
   assign cells_even = tree_level[5].children_even[62:0];
   assign cells_odd = tree_level[5].children_odd[62:0];
 
+`ifndef SYNTHESIS
+  // checked once the reset has acted and the counts held before it have left all six levels
+  integer reset_edges = 0;
+
   always @(posedge gated_clk) begin
-    assert (tree_level[5].children_even[63] !== 1'b1 && tree_level[5].children_odd[63] !== 1'b1);
+    if ((reset === 1'b1 || reset_edges > 0) && reset_edges <= 6)
+      reset_edges <= reset_edges + 1;
   end
+
+  always @(posedge gated_clk) begin
+    if (reset_edges > 6)
+      leaf_63_unused: assert (tree_level[5].children_even[63] !== 1'b1 && tree_level[5].children_odd[63] !== 1'b1);
+  end
+`endif
 
 endmodule

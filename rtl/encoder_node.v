@@ -48,11 +48,6 @@ module encoder_node #(
     if (ON_PATH != 0 && LEVEL == 5) begin : forced_only
       assign up_even = ~sign_even;
       assign up_odd = ~sign_odd;
-
-      always @(posedge clk) begin
-        if (reset === 1'b0 && mute === 1'b0)
-          assert ((!active_even || forced_even) && (!active_odd || forced_odd));
-      end
     end else if (SECOND_ORDER != 0) begin : second_order
       reg signed [3:0] state_x1;
       reg signed [3:0] state_x2;
@@ -88,11 +83,6 @@ module encoder_node #(
           state_x2 <= x2_odd;
         end
       end
-
-      // states within -7 to +7
-      always @(posedge clk) begin
-        assert (state_x1 !== 4'b1000 && state_x2 !== 4'b1000);
-      end
     end else begin : first_order
       reg signed [3:0] state_r;
 
@@ -111,11 +101,6 @@ module encoder_node #(
           state_r <= 4'sd0;
         else
           state_r <= r_odd;
-      end
-
-      // state within -7 to +7
-      always @(posedge clk) begin
-        assert (state_r !== 4'b1000);
       end
     end
   endgenerate
@@ -165,10 +150,6 @@ module encoder_node #(
         upper_odd_q <= upper_odd_next[4-LEVEL:0];
       end
 
-      always @(posedge clk) begin
-        assert (upper_even_next[5-LEVEL] !== 1'b1 && upper_odd_next[5-LEVEL] !== 1'b1);
-      end
-
       assign upper_even = {1'b0, upper_even_q};
       assign upper_odd = {1'b0, upper_odd_q};
     end else begin : upper_leaf_63
@@ -176,5 +157,46 @@ module encoder_node #(
       assign upper_odd = upper_odd_next;
     end
   endgenerate
+
+`ifndef SYNTHESIS
+  // A simulation may start the registers at random values, so the assertions wait until the reset has cleared
+  // the states and the counts held before it have passed this level, at one level an edge.
+  integer reset_edges = 0;
+
+  always @(posedge clk) begin
+    if ((reset === 1'b1 || reset_edges > 0) && reset_edges <= LEVEL)
+      reset_edges <= reset_edges + 1;
+  end
+
+  wire checking = reset_edges > LEVEL;
+
+  generate
+    if (ON_PATH != 0 && LEVEL == 5) begin : forced_only_check
+      always @(posedge clk) begin
+        if (checking && reset === 1'b0 && mute === 1'b0)
+          forced_choice: assert ((!active_even || forced_even) && (!active_odd || forced_odd));
+      end
+    end else if (SECOND_ORDER != 0) begin : second_order_check
+      // states within -7 to +7
+      always @(posedge clk) begin
+        if (checking)
+          states_in_range: assert (second_order.state_x1 !== 4'b1000 && second_order.state_x2 !== 4'b1000);
+      end
+    end else begin : first_order_check
+      // state within -7 to +7
+      always @(posedge clk) begin
+        if (checking)
+          state_in_range: assert (first_order.state_r !== 4'b1000);
+      end
+    end
+
+    if (ON_PATH != 0 && LEVEL < 5) begin : upper_path_check
+      always @(posedge clk) begin
+        if (checking)
+          upper_in_capacity: assert (upper_even_next[5-LEVEL] !== 1'b1 && upper_odd_next[5-LEVEL] !== 1'b1);
+      end
+    end
+  endgenerate
+`endif
 
 endmodule

@@ -119,14 +119,38 @@ that no legal input can observe, so no test was added for them:
   but the protocol holds cfg_wdata with cfg_req until cfg_ack, and the
   clk_dac side takes the data only after it has seen the request.
 
+The encoder's assertions (``rtl/encoder_node.v``, ``rtl/encoder.v``) check
+only after the reset has acted. A node at level n starts n + 1 edges after it
+first sees the reset, when its states are cleared and the counts held before
+the reset have passed it, and the check of leaf 63 starts after 7 edges. This
+logic is for simulation only (``ifndef SYNTHESIS``), and synthesis wrote the
+same netlist, byte for byte, before and after it was added (39,304 cells).
+Before the change, the workload run of commit c89aeec from random starts
+with seeds 1 to 3 failed the state assertion 13 to 23 times at the first two
+clock edges.
+
+``make check-random-start`` runs all 10 testbench runs from random register
+values with seeds 1 to 3, and each of the 30 runs must pass with no
+assertion fired. Its selftest injects a bad value for each assertion, which
+must go unreported before the reset and fire once after it, and runs the
+testbench from a random start with the nodes' gate taken out, which must
+fail.
+
+CI runs the scan shift through all 16 chains and the four-state simulation
+of the RTL and of the netlist written from the placed database, each with its
+selftest. ``make signoff`` runs them on the final netlist. In the CI run on
+the working tree after commit c89aeec, with other jobs on the machine, every
+step passed in 661 s. The random-start check passed all 30 runs, and its
+selftest saw each assertion fire once on its fault after the reset and none
+before it. The added steps took 67 s.
+
 Known weaknesses:
 
-- The encoder's state assertions read the registers from time zero, so a
-  simulation that starts from random register contents can fail them before
-  reset acts. The four-state bench enables assertions only once reset has
-  acted.
-- The scan shift and four-state simulations run on the final netlist, so
-  they run in ``make signoff`` and not in CI, which stops at placement.
+- CI simulates the scan chains and X propagation on the placed netlist.
+  Cells that the clock tree, timing repair and routing add are simulated only
+  in ``make signoff``, on the final netlist.
+- The random start uses the simulator's two-state mode, which its release
+  still calls a trial.
 - The sign-off DRC deck ran on 62 of the die's 308 windows.
 - The lane windows and SS hold pass with less than 2 ps; a different
   extraction can move them by that much.

@@ -62,7 +62,9 @@ signoff-early: $(PLACED_ODB)
 # Every step runs even after one fails, so that one failure hides no other,
 # and the times of the steps are printed at the end.
 CI_THREADS = 4
-CI_STEPS = signoff-function check-model place equiv signoff-early check-floorplan check-floorplan-selftest
+CI_STEPS = signoff-function check-model check-random-start check-random-start-selftest place equiv signoff-early \
+  check-floorplan check-floorplan-selftest placed-netlist check-scan-placed check-scan-placed-selftest \
+  check-xprop-placed check-xprop-placed-selftest
 
 ci:
 	@mkdir -p $(BUILD)
@@ -71,9 +73,9 @@ ci:
 	  echo "=== $$step"; start=$$(date +%s); verdict=PASS; \
 	  $(MAKE) --no-print-directory THREADS=$(CI_THREADS) $$step || verdict=FAIL; \
 	  [ $$verdict = PASS ] || failed=$$((failed + 1)); \
-	  printf '%-26s %-4s %6d s\n' $$step $$verdict $$(($$(date +%s) - start)) >> $(BUILD)/ci_times.txt; \
+	  printf '%-28s %-4s %6d s\n' $$step $$verdict $$(($$(date +%s) - start)) >> $(BUILD)/ci_times.txt; \
 	done; \
 	echo "=== times"; cat $(BUILD)/ci_times.txt; \
-	printf '%-26s %-4s %6d s\n' total '' $$(($$(date +%s) - ci_start)); \
+	printf '%-28s %-4s %6d s\n' total '' $$(($$(date +%s) - ci_start)); \
 	echo "$$(($(words $(CI_STEPS)) - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

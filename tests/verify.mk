@@ -7,7 +7,8 @@ MACRO_MODELS = $(foreach macro,$(MACROS),rtl/models/$(macro).v)
 RTL_MODELS = $(shell cat rtl/models.f)
 SIM_LIMIT_S = 180
 
-.PHONY: check-scan check-scan-selftest check-xprop check-xprop-selftest
+.PHONY: check-scan check-scan-selftest check-xprop check-xprop-selftest placed-netlist check-scan-placed \
+  check-scan-placed-selftest check-xprop-placed check-xprop-placed-selftest check-random-start check-random-start-selftest
 
 need_files = for file in $(1); do test -s $$file || { echo "missing $$file"; exit 1; }; done
 need_cell_models = test -n "$(CELL_MODELS)" || { echo "no cell models in $(KIT)/verilog/stdcell"; exit 1; }
@@ -30,24 +31,33 @@ define scan_shift
 	  python3 tests/scan/scan_verdict.py --log $(2)/sim.log --status $$status --prepared $(2) $(3)
 endef
 
-check-scan:
+# the shift on one netlist: netlist, run folder
+define scan_check
 	@$(check_simulator)
 	@$(need_cell_models)
-	@$(call need_files,$(FINAL_NETLIST) $(SCAN_CHAIN_FILE) $(CELL_MODELS) $(MACRO_MODELS))
-	rm -rf $(SCAN_DIR)
-	mkdir -p $(SCAN_DIR)
-	$(call scan_shift,$(FINAL_NETLIST),$(SCAN_DIR))
+	@$(call need_files,$(1) $(SCAN_CHAIN_FILE) $(CELL_MODELS) $(MACRO_MODELS))
+	rm -rf $(2)
+	mkdir -p $(2)
+	$(call scan_shift,$(1),$(2))
+endef
 
 # passes only if the shift fails the chain whose middle flop has its scan input tied low
-check-scan-selftest:
+define scan_selftest
 	@$(check_simulator)
 	@$(need_cell_models)
-	@$(call need_files,$(FINAL_NETLIST) $(SCAN_CHAIN_FILE) $(CELL_MODELS) $(MACRO_MODELS))
-	rm -rf $(SCAN_SELFTEST_DIR)
-	mkdir -p $(SCAN_SELFTEST_DIR)
-	python3 tests/scan/break_chain.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAIN_FILE) \
-	  --chain $(SCAN_BROKEN_CHAIN) --out $(SCAN_SELFTEST_DIR)/broken.v
-	$(call scan_shift,$(SCAN_SELFTEST_DIR)/broken.v,$(SCAN_SELFTEST_DIR),--expect-broken $(SCAN_BROKEN_CHAIN))
+	@$(call need_files,$(1) $(SCAN_CHAIN_FILE) $(CELL_MODELS) $(MACRO_MODELS))
+	rm -rf $(2)
+	mkdir -p $(2)
+	python3 tests/scan/break_chain.py --netlist $(1) --chains $(SCAN_CHAIN_FILE) \
+	  --chain $(SCAN_BROKEN_CHAIN) --out $(2)/broken.v
+	$(call scan_shift,$(2)/broken.v,$(2),--expect-broken $(SCAN_BROKEN_CHAIN))
+endef
+
+check-scan:
+	$(call scan_check,$(FINAL_NETLIST),$(SCAN_DIR))
+
+check-scan-selftest:
+	$(call scan_selftest,$(FINAL_NETLIST),$(SCAN_SELFTEST_DIR))
 
 # four-state runs of the X bench: design files, run folder, name, verdict options
 XPROP_DIR = $(VERIFY_DIR)/xprop
@@ -72,23 +82,129 @@ define xprop_netlist
 	  python3 tests/xcheck/xcheck_verdict.py --log $(2)/sim.log --status $$status --name '$(3)'
 endef
 
-check-xprop:
+# the RTL and one netlist: netlist, run folder, name of the netlist
+define xprop_check
 	@$(check_simulator)
 	@$(need_cell_models)
-	@$(call need_files,$(RTL_FILES) rtl/models.f $(RTL_MODELS) $(FINAL_NETLIST) $(CELL_MODELS) $(MACRO_MODELS))
-	rm -rf $(XPROP_DIR)
-	$(call xprop_rtl,$(RTL_FILES),$(XPROP_DIR)/rtl,rtl)
-	$(call xprop_netlist,$(FINAL_NETLIST),$(XPROP_DIR)/netlist,final netlist)
-
-# passes only if each fault makes the RTL run find X on a lane: fault name
-define xprop_fault
-	python3 tests/xcheck/inject_fault.py --fault $(1) --out $(XPROP_SELFTEST_DIR)/$(1) $(RTL_FILES)
-	$(call xprop_rtl,$$(cat $(XPROP_SELFTEST_DIR)/$(1)/rtl_files.txt),$(XPROP_SELFTEST_DIR)/$(1),rtl with fault $(1),--expect-x)
+	@$(call need_files,$(RTL_FILES) rtl/models.f $(RTL_MODELS) $(1) $(CELL_MODELS) $(MACRO_MODELS))
+	rm -rf $(2)
+	$(call xprop_rtl,$(RTL_FILES),$(2)/rtl,rtl)
+	$(call xprop_netlist,$(1),$(2)/netlist,$(3))
 endef
 
-check-xprop-selftest:
+# passes only if each fault makes the RTL run find X on a lane: fault name, run folder
+define xprop_fault
+	python3 tests/xcheck/inject_fault.py --fault $(1) --out $(2)/$(1) $(RTL_FILES)
+	$(call xprop_rtl,$$(cat $(2)/$(1)/rtl_files.txt),$(2)/$(1),rtl with fault $(1),--expect-x)
+endef
+
+define xprop_selftest
 	@$(check_simulator)
 	@$(call need_files,$(RTL_FILES) rtl/models.f $(RTL_MODELS))
-	rm -rf $(XPROP_SELFTEST_DIR)
-	$(call xprop_fault,lane_reset)
-	$(call xprop_fault,droop_mute)
+	rm -rf $(1)
+	$(call xprop_fault,lane_reset,$(1))
+	$(call xprop_fault,droop_mute,$(1))
+endef
+
+check-xprop:
+	$(call xprop_check,$(FINAL_NETLIST),$(XPROP_DIR),final netlist)
+
+check-xprop-selftest:
+	$(call xprop_selftest,$(XPROP_SELFTEST_DIR))
+
+# CI runs the shift and the four-state runs on the placed netlist, which has
+# the scan chains from placement on, in run folders of the build.
+PLACED_VERIFY_DIR = $(BUILD)/verify
+PLACED_NETLIST = $(PLACED_VERIFY_DIR)/placed_netlist/$(DESIGN_TOP).v
+
+# The netlist is written by a step of its own and never remade by the checks,
+# so a missing one fails them. One older than the placed database is stale.
+need_placed_netlist = $(call need_files,$(PLACED_NETLIST)); \
+  test $(PLACED_NETLIST) -nt $(PLACED_ODB) || { echo "$(PLACED_NETLIST) is older than $(PLACED_ODB)"; exit 1; }
+
+write_placed_netlist = NETLIST_DB=$(PLACED_ODB) NETLIST_FILE=$(PLACED_NETLIST) NETLIST_COPY=$(PLACED_NETLIST) NETLIST_DROP_PORTS=
+
+placed-netlist:
+	@$(call need_files,$(PLACED_ODB))
+	rm -rf $(dir $(PLACED_NETLIST))
+	mkdir -p $(dir $(PLACED_NETLIST))
+	$(call run_layout_script,flow/write_netlist.tcl,$(PLACED_ODB),$(PLACED_NETLIST),$(write_placed_netlist))
+	@$(call need_files,$(PLACED_NETLIST))
+
+check-scan-placed:
+	@$(need_placed_netlist)
+	$(call scan_check,$(PLACED_NETLIST),$(PLACED_VERIFY_DIR)/scan)
+
+check-scan-placed-selftest:
+	@$(need_placed_netlist)
+	$(call scan_selftest,$(PLACED_NETLIST),$(PLACED_VERIFY_DIR)/scan_selftest)
+
+check-xprop-placed:
+	@$(need_placed_netlist)
+	$(call xprop_check,$(PLACED_NETLIST),$(PLACED_VERIFY_DIR)/xprop,placed netlist)
+
+# the faults are in the RTL, so this is the selftest of make signoff in the build's folder
+check-xprop-placed-selftest:
+	$(call xprop_selftest,$(PLACED_VERIFY_DIR)/xprop_selftest)
+
+# testbench runs as design.json lists them, each entry one word
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_PLUSARGS = $(shell python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+  print(" ".join(runs) if all(len(run.split()) == 1 for run in runs) else "")')
+
+# The testbench from random register values: every run must pass and no
+# assertion may fire. Run folder, RTL files, seeds of the start values,
+# verdict options.
+define random_start_runs
+	mkdir -p $(1)
+	printf '%s\n' $(2) $(BENCH_FILES) > $(1)/files.f
+	: > $(1)/runs.tsv
+	for seed in $(3); do \
+	  for plusarg in $(BENCH_PLUSARGS); do \
+	    name=$$(printf '%s' "$$plusarg" | sed -e 's/^+//' -e 's/[^A-Za-z0-9]/_/g')_seed$$seed; status=0; \
+	    $(call simulate_random_start,$(BENCH_TOP),$(1)/files.f,$(1),$(1)/$$name.log,$(SIM_LIMIT_S),$$plusarg,$(DESIGN_TOP),$$seed) \
+	      || status=$$?; \
+	    printf '%s\t%s\t%s\n' $$name $(1)/$$name.log $$status >> $(1)/runs.tsv; \
+	  done; \
+	done
+	python3 tests/random_start/assertion_verdict.py bench --runs $(1)/runs.tsv \
+	  --expect-runs $(words $(foreach seed,$(3),$(BENCH_PLUSARGS))) $(4)
+endef
+
+RANDOM_START_SEEDS = 1 2 3
+RANDOM_START_DIR = $(PLACED_VERIFY_DIR)/random_start
+RANDOM_START_SELFTEST_DIR = $(PLACED_VERIFY_DIR)/random_start_selftest
+FAULT_RUN_DIR = $(RANDOM_START_SELFTEST_DIR)/faults
+UNGATED_DIR = $(RANDOM_START_SELFTEST_DIR)/ungated
+ENCODER_FILES = rtl/encoder_node.v rtl/encoder.v
+ASSERTION_FAULTS = states_in_range state_in_range upper_in_capacity forced_choice leaf_63_unused
+
+check-random-start:
+	@$(check_simulator)
+	@test -n "$(RTL_FILES)" -a -n "$(BENCH_PLUSARGS)" || { echo "design.json lists no RTL file, or no bench run of one word"; exit 1; }
+	@$(call need_files,$(RTL_FILES) $(BENCH_FILES))
+	rm -rf $(RANDOM_START_DIR)
+	$(call random_start_runs,$(RANDOM_START_DIR),$(RTL_FILES),$(RANDOM_START_SEEDS))
+
+# Passes only if each assertion is silent on a bad value injected before the
+# reset and fires once on one injected after it, and if the testbench from a
+# random start fails once the nodes' gate is taken out.
+check-random-start-selftest:
+	@$(check_simulator)
+	@$(call need_files,$(RTL_FILES) $(BENCH_FILES) $(ENCODER_FILES))
+	rm -rf $(RANDOM_START_SELFTEST_DIR)
+	mkdir -p $(FAULT_RUN_DIR)
+	printf '%s\n' $(ENCODER_FILES) tests/random_start/encoder_assertions_tb.sv > $(FAULT_RUN_DIR)/files.f
+	: > $(FAULT_RUN_DIR)/runs.tsv
+	for fault in $(ASSERTION_FAULTS); do \
+	  for when in before after; do \
+	    log=$(FAULT_RUN_DIR)/$${fault}_$$when.log; status=0; \
+	    $(call simulate_rtl,encoder_assertions_tb,$(FAULT_RUN_DIR)/files.f,$(FAULT_RUN_DIR),$$log,$(SIM_LIMIT_S),+fault=$$fault +when=$$when) \
+	      || status=$$?; \
+	    printf '%s\t%s\t%s\t%s\n' $$fault $$when $$log $$status >> $(FAULT_RUN_DIR)/runs.tsv; \
+	  done; \
+	done
+	python3 tests/random_start/assertion_verdict.py faults --runs $(FAULT_RUN_DIR)/runs.tsv --rtl $(ENCODER_FILES)
+	python3 tests/xcheck/inject_fault.py --fault assertion_gate --out $(UNGATED_DIR) $(RTL_FILES)
+	$(call random_start_runs,$(UNGATED_DIR),$$(cat $(UNGATED_DIR)/rtl_files.txt),1,--expect-fire states_in_range)

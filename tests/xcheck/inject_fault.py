@@ -17,6 +17,12 @@ FAULTS = {
         "    if (1'b0) begin\n      u <= 6'd0;",
         "muted beats pass the droop table's read data on instead of zeros",
     ),
+    "assertion_gate": (
+        "encoder_node.v",
+        "  wire checking = reset_edges > LEVEL;\n",
+        "  wire checking = 1'b1;\n",
+        "the encoder nodes' assertions check from time zero, before the reset has acted",
+    ),
 }
 
 
