@@ -74,7 +74,7 @@ lappend clock_nets clock_spine_net
 # branched from the spine at the lane centre, so the data and the lane
 # clock part only at that net.
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-set leaf_y [expr {$core_y1 - 9 * $row_height}]
+set leaf_y [expr {$core_y1 - 12 * $row_height}]
 foreach lane $::lanes {
   set centre [expr {[lane_centre $lane] / double($dbu)}]
   set leaf [clock_cell lane_${lane}_leaf_buffer BUFx16f_ASAP7_75t_SL $centre $leaf_y]

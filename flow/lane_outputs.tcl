@@ -2,10 +2,11 @@ source [file join [file dirname [info script]] lanes.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Each data bit's flop stands under its pin, in one of the six top rows,
-# since a flop is wider than the pin pitch, with its scan tap in the row
-# below them. Every bit then has the same short wires, and the lane window
-# is spent on the clock chain rather than on spread between bits.
+# Each data bit's port buffer stands under its pin in the top row, its flop
+# in one of the six rows below, since a flop is wider than the pin pitch, and
+# its scan tap in one of the three rows below those. Every bit then has the
+# same short wires, and the lane window is spent on the clock chain rather
+# than on spread between bits.
 # The cells are fixed in place (FIRM), because detailed placement would
 # otherwise trade them away for wire length.
 set site [[lindex [$block getRows] 0] getSite]
@@ -18,7 +19,7 @@ set top [expr {[$core yMax] - $row_height}]
 # and the orientation of each
 set rows {}
 set orients {}
-for {set row 0} {$row < 8} {incr row} {
+for {set row 0} {$row < 11} {incr row} {
   dict set rows [expr {$top - $row * $row_height}] {}
 }
 foreach row [$block getRows] {
@@ -70,7 +71,6 @@ proc slot {inst x y core site_width rows_name orients} {
   utl::error FLW 956 "no free sites near [$inst getName]"
 }
 
-puts "lane outputs: [drop_lane_port_buffers] port buffers removed"
 size_lane_outputs
 set tap_master [$db findMaster BUFx2_ASAP7_75t_SL]
 set moved 0
@@ -85,14 +85,16 @@ foreach lane $::lanes {
     # The flop reaches the next scan input through a tap of its own, so
     # every lane flop drives the same load.
     set tap [odb::dbInst_create $block $tap_master scan_tap_${lane}_$bit]
+    join_lane_region $lane $tap
     [$tap findITerm A] connect [[$flop findITerm QN] getNet]
     [$tap findITerm Y] connect [odb::dbNet_create $block scan_tap_${lane}_${bit}_net]
 
-    if {[llength $path] != 1} {
-      utl::error FLW 965 "lane_${lane}_data\[$bit\] is not driven by its flop alone"
+    if {[llength $path] != 2} {
+      utl::error FLW 965 "lane_${lane}_data\[$bit\] is not driven by its flop through one port buffer"
     }
-    slot $flop $x [expr {$top - ($bit % 6) * $row_height}] $core $site_width rows $orients
-    slot $tap $x [expr {$top - 6 * $row_height}] $core $site_width rows $orients
+    slot [lindex $path end] $x $top $core $site_width rows $orients
+    slot $flop $x [expr {$top - (1 + $bit % 6) * $row_height}] $core $site_width rows $orients
+    slot $tap $x [expr {$top - (7 + $bit % 3) * $row_height}] $core $site_width rows $orients
     incr moved [expr {[llength $path] + 1}]
   }
 }

@@ -35,6 +35,26 @@ proc candidates {stages} {
   return $found
 }
 
+# slack of each row of a table by key, all corners in a list
+proc read_tables {tables width} {
+  set found [dict create]
+  foreach table $tables {
+    set channel [open $table]
+    foreach row [split [string trim [read $channel]] "\n"] {
+      set fields [split $row "\t"]
+      set values [lrange $fields end-1 end]
+      foreach value $values {
+        if {[llength $fields] != $width || ![string is double -strict $value]} {
+          utl::error FLW 973 "unreadable row in $table: $row"
+        }
+      }
+      dict lappend found [lrange $fields 0 end-2] {*}$values
+    }
+    close $channel
+  }
+  return $found
+}
+
 proc resize_chain {lane masters} {
   foreach inst [forward_chain $lane] master $masters {
     if {[[$inst getMaster] getName] ne $master} {
@@ -82,16 +102,9 @@ if {$mode eq "measure"} {
 
 # apply: slack of each candidate at every corner
 set tables [dict create]
-foreach table $::env(TRIM_TABLES) {
-  set channel [open $table]
-  foreach row [split [string trim [read $channel]] "\n"] {
-    lassign [split $row "\t"] lane candidate setup hold
-    if {![string is double -strict $setup] || ![string is double -strict $hold]} {
-      utl::error FLW 973 "unreadable row in $table: $row"
-    }
-    dict lappend tables [list $lane [split $candidate " "]] $setup $hold
-  }
-  close $channel
+dict for {key values} [read_tables $::env(TRIM_TABLES) 4] {
+  lassign $key lane candidate
+  dict set tables [list $lane [split $candidate " "]] $values
 }
 
 set channel [open $::env(LAYOUT_REPORT) w]
@@ -133,16 +146,26 @@ close $channel
 if {[llength $changed] > 0} {
   # only the resized cells may move
   remove_fillers
+  set status [dict create]
+  foreach inst $changed {
+    dict set status $inst [$inst getPlacementStatus]
+  }
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $status $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
+  dict for {inst kept} $status {
+    $inst setPlacementStatus PLACED
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  dict for {inst kept} $status {
+    $inst setPlacementStatus $kept
   }
   check_placement -verbose
 

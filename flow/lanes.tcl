@@ -2,10 +2,9 @@ set ::lanes {ie io qe qo}
 set ::lane_bits 70
 
 # The window leaves a few picoseconds once derates, the leaf net's spread
-# and the flop's rise and fall are paid for. The largest scan flop, driving
-# its pin without a buffer, leaves the most, so the lane cells are held to
-# it and kept from the repairs. The lane clock's port buffer starts at one
-# size and is sized with its chain.
+# and the flop's rise and fall are paid for. The largest scan flop and a
+# port buffer of one size on every bit leave the most, so the lane cells
+# are held to these and kept from the repairs.
 set ::lane_flop_master SDFHx4_ASAP7_75t_SL
 set ::lane_port_buffer BUFx3_ASAP7_75t_SL
 
@@ -159,44 +158,4 @@ proc keep_lane_outputs {} {
       }
     }
   }
-}
-
-# A buffer out of a net: the side that is not a port net merges into the other.
-proc remove_lane_buffer {inst} {
-  set block [ord::get_db_block]
-  set input [[input_iterm $inst] getNet]
-  set output [[output_iterm $inst] getNet]
-  set kept $output
-  set merged $input
-  if {[llength [$output getBTerms]] == 0} {
-    set kept $input
-    set merged $output
-  }
-  $inst setDoNotTouch 0
-  $merged setDoNotTouch 0
-  odb::dbInst_destroy $inst
-  foreach iterm [$merged getITerms] {
-    $iterm disconnect
-    $iterm connect $kept
-  }
-  odb::dbNet_destroy $merged
-}
-
-# The flop drives its data pin without a port buffer, so that the data path
-# is one cell deep and its share of the derated window is smallest.
-proc drop_lane_port_buffers {} {
-  set removed 0
-  foreach lane $::lanes {
-    for {set bit 0} {$bit < $::lane_bits} {incr bit} {
-      set path [output_path "lane_${lane}_data\[$bit\]"]
-      foreach inst [lreverse [lrange $path 1 end]] {
-        if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-          utl::error FLW 959 "[$inst getName] between a lane flop and its pin is not a buffer"
-        }
-        remove_lane_buffer $inst
-        incr removed
-      }
-    }
-  }
-  return $removed
 }
