@@ -20,6 +20,9 @@ endef
 # place and route through the stock flow's makefile
 PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
+# the router's settings for writing a block's timing view
+PNR_VIEW_TIMING_HOOK = tools/view_timing.tcl
+
 # a script of flow/ in a session of its own on one database: script,
 # database, report, settings for the script
 define run_layout_script
