@@ -170,8 +170,10 @@ line "that a lane's flops and its clock chain share to the falling edge at the l
 line "and D from that net to a data pin. Min and max are the early and late arrivals with the"
 line "5% derates below the leaf net, the part above it being common to a bit and its clock."
 line "The offset is D - C as built, and the derated offset runs from 0.95 D - 1.05 C to"
-line "1.05 D - 0.95 C. The margin is what the derated offset leaves of -27..+7 ps."
+line "1.05 D - 0.95 C. The margin is what the derated offset leaves of -27..+7 ps, and the"
+line "35 ps margin what the offset as built leaves of -35..+35 ps."
 line ""
+line "The lane clock's falling edge marks the half-period point between two capture edges."
 line "Every data bit must reach its pin within 35 ps of its lane clock's falling edge, which"
 line "with 28 ps of setup and 8 ps of hold uncertainty leaves -27..+7 ps. The four lane clocks"
 line "must fall within 120 ps of each other at their pins. The array's setup of 70 ps and hold"
@@ -278,7 +280,7 @@ foreach lane $::lanes {
   line [format "lane clock at the pin: fall %.1f ps, C %.1f..%.1f ps, rise %.1f ps after the clk_dac fall" \
     $fall $clock_min $clock_max $rise]
   line ""
-  line "bit   rise min   rise max   fall min   fall max   offset min..max   derated min..max   margin"
+  line "bit   rise min   rise max   fall min   fall max   offset min..max   derated min..max   margin  35 ps margin"
 
   set worst_bit ""
   set worst_margin 1e9
@@ -309,8 +311,9 @@ foreach lane $::lanes {
     lappend lane_offsets $offset_min $offset_max
     lappend lane_derated $derated_min $derated_max
     lappend lane_data $data_min $data_max
-    line [format "%3d %10.1f %10.1f %10.1f %10.1f %8.1f..%-8.1f %8.1f..%-8.1f %8.1f" $bit {*}$columns \
-      $offset_min $offset_max $derated_min $derated_max $margin]
+    line [format "%3d %10.1f %10.1f %10.1f %10.1f %8.1f..%-8.1f %8.1f..%-8.1f %8.1f %13.1f" $bit {*}$columns \
+      $offset_min $offset_max $derated_min $derated_max $margin \
+      [expr {$window - max(abs($offset_min), abs($offset_max))}]]
   }
   line ""
 
