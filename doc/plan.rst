@@ -250,9 +250,9 @@ pin within 35 ps of that edge. With 28 ps of setup and 8 ps of hold
 uncertainty, the data must therefore arrive between 27 ps before and 7 ps
 after the lane clock's falling edge, at SS and at FF.
 
-With a data path D (clock-to-output of the flip-flop into its pin) and a
-forwarding path C below the shared net, and the 5% derates applied to both,
-the window gives:
+With a data path D (clock-to-output of the flip-flop and the port buffer)
+and a forwarding path C below the shared net, and the 5% derates applied to
+both, the window gives:
 
 .. code-block:: text
 
@@ -260,45 +260,49 @@ the window gives:
    0.95 D - 1.05 C >= -27 ps
 
 In RVT, D is about 134 ps at SS, which leaves C a band from 140.7 to 146.9 ps,
-narrower than the spread of the leaf net. The output flip-flops and the four
-forwarding chains are therefore SLVT, about 1% of the instances. Because the
-kit's flip-flops have only an inverted output, each output register holds the
-complement of its code and drives its pin directly, with no port buffer, so
-that D is one cell deep. Each lane's 71 pins stand 0.384 um apart over the
-middle of its column, and its flip-flops fill the six rows under them.
+narrower than the spread of the leaf net. The output flip-flops, their port
+buffers and the four forwarding chains are therefore SLVT, about 1% of the
+instances. Because the kit's flip-flops have only an inverted output, each
+output register holds the complement of its code, so that no inverter
+stands between the flip-flop and its port buffer. Each lane's 71 pins stand
+0.384 um apart over the middle of its column. The port buffers stand in the
+top row under their pins and the flip-flops in the six rows below, so the
+leaf net spans about 27 um.
 
-The forwarding chain is the RTL's inverter, one buffer and the pin's buffer.
-The inverter stands 22 um west of the lane centre and takes its clock from a
-branch of the leaf net, so that part of C is wire, whose delay changes little
-between corners. A buffer's delay falls further from SS to FF than a
-flip-flop's does, so a chain of cells alone would move against the data by
-several picoseconds between the corners. After routing, a scripted trim
-sizes the three stages of each lane from the window slack of every candidate,
+The forwarding chain is the RTL's inverter, two buffers and the pin's
+buffer. The inverter stands 22 um west of the lane centre and takes its
+clock from a branch of the leaf net, so that part of C is wire, whose delay
+changes little between corners. A buffer's delay falls further from SS to
+FF than a flip-flop's does, so a chain of cells alone moves against the data
+by several picoseconds between the corners. After routing, a scripted trim
+sizes the stages of each lane from the window slack of every candidate,
 measured with extracted wires at SS and at FF in sessions of their own, and
 routes the changed cells again, in two rounds.
 
 The window is spent as follows, in ps for lane io from the per-lane skew
-report of the signed-off layout (the other lanes differ by less than 1 ps):
+report of the signed-off layout. The other lanes differ by less than 1 ps.
 
-=============================================  =========  =========
-Term                                           SS         FF
-=============================================  =========  =========
-window after uncertainty                       34.0       34.0
-D, C as built (min..max)                       56.0..63.5 33.9..41.2
-                                               68.1..71.4 42.7..44.8
-derates on the unshared paths, both sides      13.0       8.1
-spread of the 70 bits (centre to end)          2.9        3.4
-rise and fall of the data, min and max slews   7.9        6.0
-derated offset                                 -21.7..1.9 -14.8..2.7
-centre of the derated offset                   -9.9       -6.1
-margin, hold side and setup side               5.3, 5.1   12.2, 4.3
-=============================================  =========  =========
+=============================================  ============  ============
+Term                                           SS            FF
+=============================================  ============  ============
+window after uncertainty                       34.0          34.0
+D as built, min to max                         73.3 to 79.8  44.0 to 51.0
+C as built, min to max                         85.1 to 88.9  52.5 to 54.9
+derates on the unshared paths, both sides      16.4          10.2
+spread of the 70 bits, centre to end           3.0           3.4
+rise and fall of the data, min and max slews   7.3           6.0
+derated offset                                 -23.7 to 3.0  -15.9 to 3.7
+centre of the derated offset                   -10.4         -6.1
+margin, hold side and setup side               3.3 and 4.0   11.1 and 3.3
+=============================================  ============  ============
 
-The centre moves by 3.8 ps between SS and FF, which is the shift of the
-forwarding chain against the data path. With the three widths above and this
-shift, 34 ps leaves 9.6 ps for the two binding sides (the hold side at SS and
-the setup side at FF), so the trim can give each lane at most about 4.8 ps on
-its worse side.
+The centre moves by 4.3 ps between SS and FF, which is the shift of the
+forwarding chain against the data path. With the widths above and this
+shift, 34 ps leaves 6.6 ps for the two binding sides, the hold side at SS
+and the setup side at FF, so the trim can give a lane at most about 3.3 ps
+on its worse side. The derates on the unshared paths are the largest term,
+and a port buffer at every pin, which sign-off requires, adds about 20 ps to
+each of D and C.
 
 The array's own setup then has 470.6 - 35 - 70 = 366 ps to spare and its
 hold 470.6 - 35 - 50 = 386 ps, less the duty-cycle error of the forwarding
