@@ -163,11 +163,13 @@ route: $(ROUTE_ODB)
 
 # The forwarding chains are sized once more on the routed block, from the
 # window slack of each candidate at SS and at FF in sessions of their own,
-# and the changed cells are legalized and routed again. The final stage
-# reads the result under the router's usual name.
+# then drivers left with slow slews at SS are sized up, and the changed cells
+# are legalized and routed again each time. The final stage reads the result
+# under the router's usual name.
 TRIM_ODB = $(RESULTS)/5_route.odb
 TRIM_DIR = $(BUILD)/trim
-TRIM_INPUTS = $(ROUTE_ODB) $(SDC_FILES) flow/lane_trim.tcl flow/lanes.tcl flow/forwarding.tcl flow/load_layout.tcl tools/tools.mk
+TRIM_INPUTS = $(ROUTE_ODB) $(SDC_FILES) flow/lane_trim.tcl flow/eco_slew.tcl flow/lanes.tcl flow/forwarding.tcl \
+  flow/load_layout.tcl tools/tools.mk
 
 $(STAMPS)/trim.sha: FORCE $(ROUTE_ODB)
 	$(call input_hash,$(TRIM_INPUTS),$(FILL_CELLS) $(TOOL_VERSIONS))
@@ -178,8 +180,10 @@ $(TRIM_ODB): $(STAMPS)/trim.sha $(ROUTE_ODB)
 	cp $(ROUTE_ODB) $(TRIM_DIR)/round0.odb
 	$(call trim_round,0,1)
 	$(call trim_round,1,2)
-	cp $(TRIM_DIR)/round2.odb $@
-	cat $(TRIM_DIR)/round*.rpt
+	$(call run_layout_script,flow/eco_slew.tcl,$(TRIM_DIR)/round2.odb,$(TRIM_DIR)/slew.rpt,\
+	  LAYOUT_CORNERS=slow ECO_ODB=$@ FILL_CELLS="$(FILL_CELLS)")
+	cat $(TRIM_DIR)/round*.rpt $(TRIM_DIR)/slew.rpt
+	test -s $@
 
 trim: $(TRIM_ODB)
 
