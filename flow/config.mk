@@ -50,7 +50,9 @@ export POST_CTS_TCL = $(DESIGN_DIR)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER = M5
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 5
+# Sign-off's extraction left rx_in's hold at FF 1 to 2 ps under the flow's
+# estimate, so hold is repaired to 10 ps here for 5 ps at sign-off.
+export HOLD_SLACK_MARGIN = 10
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_setup.tcl
