@@ -98,15 +98,17 @@ foreach {first last timing budget} [list 0 12 $dac_timing 376.4 13 14 $rx_timing
 }
 
 # The timer times each lane clock pin as data launched by the lane clock's own edges and
-# captured by clk_dac. Each edge must reach its pin no earlier than the mean clk_dac arrival at
-# the registers and at most 120 ps after it, so that the four lane clocks switch within 120 ps of
-# each other (Blueberry-RFDAC plan, section Lane window). The falling edge leaves with the rising
-# clk_dac edge, so its setup check falls one period later and its hold check on the same edge. The
-# rising edge leaves with the falling clk_dac edge, half a period away from both of them.
+# captured by clk_dac. Each edge must reach its pin between 15 and 135 ps after the mean clk_dac
+# arrival at the registers: a band of the 120 ps allowed between the four lane clocks, centred on
+# 75 ps, between the 55 ps (FF) and 90 ps (SS) by which the forwarding chain follows the leaf net
+# (Blueberry-RFDAC plan, section Lane window). The falling edge leaves with the rising clk_dac edge, so its setup check falls one period
+# later and its hold check on the same edge. The rising edge leaves with the falling clk_dac edge,
+# half a period away from both of them.
 set period 941
-set spread 120
+set earliest 15
+set latest 135
 set lane_clocks [need get_ports lane_*_clk]
-set_output_delay {*}$dac_timing -fall -max [expr {$period - 28 - $spread}] $lane_clocks
-set_output_delay {*}$dac_timing -fall -min 8 $lane_clocks
-set_output_delay {*}$dac_timing -rise -max [expr {$period / 2.0 - 28 - $spread}] $lane_clocks
-set_output_delay {*}$dac_timing -rise -min [expr {8 - $period / 2.0}] $lane_clocks
+set_output_delay {*}$dac_timing -fall -max [expr {$period - 28 - $latest}] $lane_clocks
+set_output_delay {*}$dac_timing -fall -min [expr {8 - $earliest}] $lane_clocks
+set_output_delay {*}$dac_timing -rise -max [expr {$period / 2.0 - 28 - $latest}] $lane_clocks
+set_output_delay {*}$dac_timing -rise -min [expr {8 - $earliest - $period / 2.0}] $lane_clocks

@@ -286,23 +286,29 @@ report of the signed-off layout. The other lanes differ by less than 1 ps.
 Term                                           SS            FF
 =============================================  ============  ============
 window after uncertainty                       34.0          34.0
-D as built, min to max                         73.3 to 79.8  44.0 to 51.0
-C as built, min to max                         85.1 to 88.9  52.5 to 54.9
-derates on the unshared paths, both sides      16.4          10.2
-spread of the 70 bits, centre to end           3.0           3.4
-rise and fall of the data, min and max slews   7.3           6.0
-derated offset                                 -23.7 to 3.0  -15.9 to 3.7
-centre of the derated offset                   -10.4         -6.1
-margin, hold side and setup side               3.3 and 4.0   11.1 and 3.3
+D as built, min to max                         73.2 to 79.8  43.9 to 51.0
+C as built, min to max                         85.0 to 88.6  52.7 to 55.0
+derates on the unshared paths, both sides      16.3          10.0
+spread of the 70 bits, centre to end           3.0           3.5
+rise and fall of the data, min and max slews   7.2           6.0
+derated offset                                 -23.5 to 3.0  -16.0 to 3.5
+centre of the derated offset                   -10.3         -6.3
+margin, hold side and setup side               3.5 and 4.0   11.0 and 3.5
 =============================================  ============  ============
 
-The centre moves by 4.3 ps between SS and FF, which is the shift of the
+The centre moves by 4.0 ps between SS and FF, which is the shift of the
 forwarding chain against the data path. With the widths above and this
-shift, 34 ps leaves 6.6 ps for the two binding sides, the hold side at SS
-and the setup side at FF, so the trim can give a lane at most about 3.3 ps
+shift, 34 ps leaves 7.0 ps for the two binding sides, the hold side at SS
+and the setup side at FF, so the trim can give a lane at most about 3.5 ps
 on its worse side. The derates on the unshared paths are the largest term,
 and a port buffer at every pin, which sign-off requires, adds about 20 ps to
 each of D and C.
+
+The four lane clocks must switch within 120 ps of each other at their pins.
+The constraints hold each lane clock edge between 15 and 135 ps after the
+mean clk_dac arrival at the registers, a band of 120 ps centred on 75 ps,
+between the 55 ps (FF) and 90 ps (SS) by which the forwarding chain follows
+the leaf net, whose buffer the clock tree places near the mean arrival.
 
 The array's own setup then has 470.6 - 35 - 70 = 366 ps to spare and its
 hold 470.6 - 35 - 50 = 386 ps, less the duty-cycle error of the forwarding
