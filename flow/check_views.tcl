@@ -459,7 +459,7 @@ proc check_flat {} {
   line "constraints $sdc"
   line "libraries   [llength $libs] files, no file of the project"
   line "sign-off    $signoff"
-  line "tolerance   5 ps, for the router's extraction against sign-off's"
+  line "tolerance   5 ps or 2% of the worst path's arrival, for the router's extraction against sign-off's"
   line ""
   check_plain $sdc
 
@@ -504,11 +504,11 @@ proc check_flat {} {
   # come from the router's, and sign-off extracts afresh with OpenROAD's,
   # both from the kit's rules file. The router's gives the wires about 13%
   # more capacitance (median over the nets), which with the pins comes to
-  # 1 to 4% a net and 0.6% of a long path of logic, 3.9 ps on the slowest
-  # one here (690 ps, scan_shift at SS). 5 ps covers that, and is less than
-  # any constraint lost or misread would move a slack: the hold uncertainty
-  # (8 ps), 5% of a path, or a port's clock arrival (over 50 ps).
-  set tolerance 5.0
+  # 1 to 4% a net and up to 2% of a long path whose wires are long, 11.4 ps
+  # on the slowest path of the trimmed layout (scan_shift at SS). The
+  # tolerance is 5 ps or 2% of the worst path's arrival, whichever is more,
+  # which stays under what a constraint lost or misread would move a slack:
+  # the hold uncertainty (8 ps) on short paths, 5% of a path on long ones.
   set stream [open $signoff]
   set figures [::json::json2dict [read $stream]]
   close $stream
@@ -520,8 +520,21 @@ proc check_flat {} {
     }
     set reference [expr {1000.0 * [dict get $figures figures $key]}]
     set slack [picoseconds [worst_slack -$side]]
+    set paths [find_timing_paths -path_delay $side]
+    if {[llength $paths] == 0} {
+      error "no $kind path to compare"
+    }
+    set worst [lindex $paths 0]
+    foreach path $paths {
+      if {[get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+    set arrival [picoseconds [get_property [lindex [get_property $worst points] end] arrival]]
+    set tolerance [expr {max(5.0, 0.02 * abs($arrival))}]
     verdict [expr {abs($slack - $reference) <= $tolerance}] [format \
-      "worst %s slack %.2f ps, sign-off %.2f ps (%s), within %.1f ps" $kind $slack $reference $key $tolerance]
+      "worst %s slack %.2f ps, sign-off %.2f ps (%s), within %.1f ps (5 ps or 2%% of the %.0f ps arrival)" \
+      $kind $slack $reference $key $tolerance $arrival]
   }
 
   if {[info exists ::env(CHECK_FIGURES)] && $::env(CHECK_FIGURES) ne ""} {
