@@ -1,65 +1,441 @@
 Blueberry-RFDAC integration notes
 =================================
 
-rfdac is a hard block of 217.728 by 136.080 um with its signal pins on M5
-(north and south edges) and M6 (west and east edges), and its supplies VDD
-and VSS as M9 straps at a pitch of 10.8 um. The SoC's mesh must feed the M9
-straps. Signals inside the block use M1 to M7, so the SoC may route over the
-block on M8 and M9 only where its own straps leave room.
+rfdac is delivered as a hard block of 217.728 by 136.080 um, one flat ASAP7
+level with eight SRAM macros, and its core is inset by 1.08 um on every
+side. The signal pins lie on the die edge, on M5 along the north and south
+edges and on M6 along the west and east edges. VDD and VSS are pins on M9
+straps that cross the core from south to north. The ports, their protocols
+and the register map are specified in the Blueberry-RFDAC interface and are
+not repeated here.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the routed block to
-``build/rfdac/views/``: the GDS, the Verilog netlist, the abstract (LEF), a
-timing view (Liberty) and the parasitics (SPEF) at SS and at FF, and the
-constraints of both modes. Each timing view is written in a session that
-holds only its own corner, from the constraints without their input
-drivers, so the integrator's drivers are not counted twice. The SRAMs have
-only a typical view, so the timing views are estimates for paths through
-them.
+``build/rfdac/views/``. The timing views and the parasitics come from one
+session per corner, and the timing views describe mode func.
 
-Edges
------
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
 
-==========  ================================================================
-Edge        Pins, in order
-==========  ================================================================
-north       lane I-even, I-odd, Q-even, Q-odd from the west; in each lane
-            unary cells 0 to 62, the binary LSBs and the sign, with the
-            lane clock in the middle of its 71 pins
-west        rx_in in bit order, clk_rx in the middle
-east        rx_out in the order of rx_in
-south       s_axis west of clk_dac (centre), then the register port and
-            clk_cfg, and the scan ports at the east end
-==========  ================================================================
+   * - File
+     - Content
+   * - ``rfdac.gds``
+     - layout, in which the SRAM cells are empty because the kit has no
+       layout for them
+   * - ``rfdac.v``
+     - netlist of the routed block, scan chains included
+   * - ``rfdac.lef``
+     - abstract with pins and obstructions (section Layers over the block)
+   * - ``rfdac_slow.lib``, ``rfdac_fast.lib``
+     - timing views at SS and FF
+   * - ``rfdac_slow.spef``, ``rfdac_fast.spef``
+     - parasitics at SS and FF, extracted with the kit's one set of RC rules
+   * - ``rfdac_func_slow.sdc``, ``rfdac_func_fast.sdc``,
+       ``rfdac_scan_shift_slow.sdc``, ``rfdac_scan_shift_fast.sdc``
+     - the block's constraints per mode and corner as plain SDC, with every
+       port delay resolved to a number from the ideal clock edge, and with
+       the drivers and loads that sign-off assumed
+   * - ``lane_skew_ss.txt``, ``lane_skew_ff.txt``
+     - per-lane skew report on the views' own parasitics (section Lane
+       interface)
 
-Clocks and resets
------------------
+The scan chain order is not in that folder. The layout writes it to
+``build/rfdac/scan_chains.tsv`` (section Scan). ``make views`` ends with
+``make check-views``, which compares the abstract with the layout, flat
+timing on the plain SDC with sign-off, and the timing views with flat timing.
+On run full6 the check passed in every part.
 
-The block expects clk_dac at 1.0625 GHz, clk_rx at 983.04 MHz and clk_cfg at
-100 MHz, each driven like a BUFx4 cell, and the three asynchronous to each
-other. Each reset is asynchronous, active low and synchronized inside the
-block in its own domain. clk_dac must run while rst_dac_n is low, so that
-the register port's accesses are answered.
+Pins
+----
 
-Lanes
------
+The pins of each edge are spread evenly over the span given below and then
+placed on the nearest routing track, so neighbouring steps within a group
+can differ by one track (0.048 um on M5, 0.064 um on M6). Positions are
+measured from the die's south-west corner. The function of every port is
+given in the Blueberry-RFDAC interface, section Ports, and the bits of a
+lane (unary cells 0 to 62, binary LSBs 63 to 68, sign 69) in section Lanes.
 
-Each lane's data changes at the falling edge of its lane clock at the pins,
-and the array captures on the rising edge. At the pins every data bit lies
-within 35 ps of the falling edge at SS and at FF, which leaves the array 366
-ps for its setup of 70 ps and 386 ps for its hold of 50 ps, less the duty
-cycle error that the per-lane skew report gives. The report
-(``make lane-skew-report``) lists each bit's offset, the four lane clocks'
-spread and their duty cycle at both corners. Every output pin is timed with a
-load of 5 fF.
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 48 36
+
+   * - Edge
+     - Layer
+     - Pins, in order
+     - Placement
+   * - north
+     - M5
+     - four lanes from the west, I-even, I-odd, Q-even and Q-odd, each as
+       lane_*_data[0] to [34], lane_*_clk, lane_*_data[35] to [69]
+     - 0.384 um (eight M5 tracks), 71 pins centred on the lane's column,
+       with the lane clock at x = 32.5, 83.4, 134.3 and 185.2 um
+   * - south
+     - M5
+     - from the west, s_axis_tdata[15:0], [47:32], [31:16] and [63:48]
+       (the samples of lanes I-even, I-odd, Q-even and Q-odd), then
+       s_axis_tvalid and rst_dac_n
+     - about 1.51 um, from x = 7.08 um to 2 um west of the centre
+   * - south
+     - M5
+     - clk_dac
+     - at the centre, x = 108.9 um
+   * - south
+     - M5
+     - clk_cfg, rst_cfg_n, cfg_req, cfg_we, cfg_addr[0] to [15],
+       cfg_wdata[0] to [31], cfg_ack, cfg_err, cfg_rdata[0] to [31]
+     - about 0.91 um, from 2 um east of the centre to 2 um west of the
+       scan ports
+   * - south
+     - M5
+     - scan_en, scan_in[0] to [15], scan_out[0] to [15]
+     - 0.6 um, over x = 190.85 to 210.65 um, which ends 6 um inside the
+       core's east edge
+   * - west
+     - M6
+     - from the south, rx_in[0] to [127], clk_rx, rx_in[128] to [255]
+     - about 0.521 um, 257 places over the core height, with clk_rx at
+       y = 68.0 um
+   * - east
+     - M6
+     - from the south, rx_out[0] to [255] in the places of rx_in, with the
+       place of clk_rx left empty
+     - as on the west edge
+
+Layers over the block
+---------------------
+
+Signals are routed on M2 to M7, and run full6 routed no signal wire on M8
+or M9. The supply grid has M1 and M2 rails,
+straps on M5 to M7, M5 straps over the SRAMs' M4 supply pins, and a mesh on
+M8 (east to west) and M9 (south to north).
+
+The abstract obstructs M1 to M7 over the whole outline. On M8 it obstructs
+only the block's own supply shapes, which are the M8 straps and their vias.
+M9 carries the VDD and VSS pins and no obstruction. The SoC can therefore
+route over the block on M8 and M9 in the channels between the block's strap
+pairs, which are 6.0 um wide at a pitch of 10.8 um.
+
+Supply
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - pins
+     - VDD and VSS, 20 M9 straps each, from y = 1.071 to 135.009 um (layout
+       of run full6)
+   * - strap width
+     - 1.6 um
+   * - VSS to VDD spacing
+     - 1.6 um, so the centres of a pair are 3.2 um apart
+   * - pitch of the pairs
+     - 10.8 um
+   * - strap centres (layout of run full6)
+     - VSS at x = 3.78 + 10.8 k um and VDD at x = 6.98 + 10.8 k um,
+       k = 0 to 19
+   * - M8 straps below
+     - east to west, with the same width, spacing and pitch, joined to the
+       M9 straps at every crossing
+
+The SoC's grid must connect to every M9 strap. Sign-off judged the static
+drop with ideal supplies on all 20 pin shapes of each net, so any drop in
+the SoC's grid up to the straps comes on top of the block's own. The limit
+is 2% per rail, and run full6 gave 1.19% (8.3 mV) on VDD, worst at the
+droop SRAM of lane Q-odd.
+
+The drop was computed from the power of the workload run of the testbench,
+taken over its streaming window at TT in mode func. Run full6 gave 88.5 mW,
+of which the SRAMs took 57.0 mW. The SRAMs have only a typical view, and
+their power is what that view and the sign-off configuration state (5 mW
+for each fakeram7_64x256 and 3 mW for each fakeram_256x64), so the power
+and the drop are estimates. The activity comes from a simulation without
+cell delays, which leaves out glitch power.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 10 13 29
+
+   * - Clock
+     - Port
+     - Period
+     - Mode
+     - Definition
+   * - clk_dac
+     - clk_dac
+     - 941 ps
+     - func
+     - 1.0625 GHz
+   * - lane_ie_clk, lane_io_clk, lane_qe_clk, lane_qo_clk
+     - lane_*_clk (outputs)
+     - 941 ps
+     - func
+     - generated from clk_dac, divided by 1 and inverted
+   * - clk_rx
+     - clk_rx
+     - 1017 ps
+     - func
+     - 983.04 MHz
+   * - clk_cfg
+     - clk_cfg
+     - 10 ns
+     - func
+     - 100 MHz
+   * - scan_clk_dac, scan_clk_rx, scan_clk_cfg
+     - clk_dac, clk_rx, clk_cfg
+     - 10 ns
+     - scan_shift
+     - one on each clock port
+
+The clocks fall into three asynchronous groups: clk_dac with its four lane
+clocks, clk_rx, and clk_cfg. In scan_shift the three scan clocks are
+asynchronous to each other in the same way. clk_rx meets no other clock
+inside the block. clk_cfg and clk_dac meet only at two-stage bit
+synchronizers and at the table handshake, whose held address and data cross
+with a synchronized request or acknowledge. These paths are bounded to
+941 ps in each direction and in both modes, without clock latency, and hold
+is not checked on them. The SoC's constraints should treat the groups as
+asynchronous and leave these bounds to the block.
+
+Every clock carries 28 ps of setup and 8 ps of hold uncertainty. Sign-off
+applied derates of 0.95 early and 1.05 late, and 0.90 and 1.10 on the SRAM
+cells, and drove each clock port like a BUFx4_ASAP7_75t_R.
+
+Port timing
+-----------
+
+The constraints give each port an external delay against its clock. Each
+delay counts from the mean arrival of that clock at the registers of its
+domain rather than from the edge at the clock pin, so the budgets below move
+with the block's insertion delay. The plain SDC files give them resolved
+from the ideal edge, and the timing views include the insertion in their
+arcs. Every input other than a clock is driven like a BUFx2_ASAP7_75t_R,
+and every output is loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 14 18
+
+   * - Ports (func)
+     - Direction
+     - Clock
+     - Min delay
+     - Max delay
+   * - s_axis_tdata, s_axis_tvalid
+     - in
+     - clk_dac
+     - 0 ps
+     - 420 ps
+   * - rx_in
+     - in
+     - clk_rx
+     - 0 ps
+     - 520 ps
+   * - rx_out
+     - out
+     - clk_rx
+     - 0 ps
+     - 520 ps
+   * - cfg_req, cfg_we, cfg_addr, cfg_wdata
+     - in
+     - clk_cfg
+     - 0 ps
+     - 4500 ps
+   * - cfg_ack, cfg_err, cfg_rdata
+     - out
+     - clk_cfg
+     - 0 ps
+     - 4500 ps
+   * - scan_in[0] to [12], scan_out[0] to [12]
+     - in, out
+     - clk_dac
+     - 0 ps
+     - 376.4 ps
+   * - scan_in[13], [14], scan_out[13], [14]
+     - in, out
+     - clk_rx
+     - 0 ps
+     - 406.8 ps
+   * - scan_in[15], scan_out[15]
+     - in, out
+     - clk_cfg
+     - 0 ps
+     - 4000 ps
+
+In scan_shift the data ports, the lane pins and the scan ports have 0 and
+4000 ps against the scan clock of their domain, 40% of its period. In func
+the lane pins and the resets are constrained as described in the sections
+Lane interface and Resets.
+
+Resets
+------
+
+Each reset is asynchronous and active low and enters a two-stage
+synchronizer in its own domain. The synchronizer's output follows the
+assertion at once and the release on the second rising clock edge.
+The four synchronizer flip-flops are the only ones with an asynchronous
+reset. Every other flip-flop resets synchronously, so each clock must run
+while its reset is low. The behaviour of the ports around each reset is
+given in the Blueberry-RFDAC interface, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Reset
+     - Domain
+     - Notes
+   * - rst_dac_n
+     - clk_dac
+     - May be asserted alone, and the clk_cfg domain keeps running. The
+       lanes show the zero code from the second rising clk_dac edge after
+       the fall. clk_dac must run so that a table or counter access in
+       flight is answered with cfg_err.
+   * - rst_cfg_n
+     - clk_cfg
+     - May be asserted alone, and the clk_dac domain keeps running. CTRL.mute
+       returns to 1, so the chain mutes.
+
+Each reset pin reaches only the two stages of its synchronizer. The path is
+bounded by set_max_delay 941 ps from the pin without clock latency, so the
+wire inside the block stays short. Hold and removal are not checked,
+because the synchronizer absorbs a release near the clock edge. The SoC
+needs no timing relation between a reset and any clock.
+
+Lane interface
+--------------
+
+Each lane's 70 data flip-flops and its forwarding chain hang on one leaf
+net of the clk_dac tree, in the north strip under the lane's pins. Each
+data flip-flop (SDFHx4, SLVT) drives its pin through a BUFx3 port buffer
+(SLVT) in the top row, right under the pin. The lane clock is clk_dac
+inverted by an SLVT inverter that takes its clock from the leaf net 22 um
+west of the lane centre, followed by a short chain of SLVT buffers that ends
+with the pin's own buffer. A scripted trim on the routed block sizes the
+stages of each lane's chain from its window slack at SS and FF.
+
+The array sees each lane as follows. The data changes at the falling edge
+of the lane clock, and the array captures it on the rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - data at the pins
+     - within 35 ps of the lane clock's falling edge at SS and FF. With
+       the uncertainty, sign-off holds it between 27 ps before and 7 ps
+       after that edge.
+   * - array setup
+     - 70 ps, with a margin of the lane clock's low time less 35 ps less
+       70 ps
+   * - array hold
+     - 50 ps, with a margin of the lane clock's high time less 35 ps less
+       50 ps
+   * - lane clocks
+     - each edge at its pin between 15 and 135 ps after the mean arrival of
+       the clk_dac edge that launches it at the registers, so the four lane
+       clocks lie within 120 ps of each other
+   * - load
+     - 5 fF on every lane pin
+
+The lane clock pins carry output delays against clk_dac, and the timer
+times the clock's way from clk_dac to each of them as a data path: in func
+against the band above, rising and falling edges each, and in scan_shift
+against the 4000 ps budget of scan_clk_dac. On the layout of run full6 the
+band leaves 19.3 ps at SS (latest edge) and 21.4 ps at FF (earliest edge).
+
+At a duty cycle of 50% the array keeps 366 ps of setup margin and 386 ps of
+hold margin (Blueberry-RFDAC plan, section Lane window). The window and the
+margins hold at the block's pins, so any skew that the SoC's wires add
+between a lane's data and its clock comes out of the array's margins.
+
+The timing views cannot express the window, because they give the data and
+the lane clock as separate arcs from clk_dac. The per-lane skew reports
+(``lane_skew_ss.txt`` and ``lane_skew_ff.txt``) stand in for them. For each
+lane they give the forwarding chain as built, the lane clock's rise and fall
+at the pin, each bit's offset from the falling edge with and without the
+derates, the worst bit's margin compared with the timer's slack, the high
+time and duty cycle with the array's setup and hold margins, and the spread
+of the four lane clocks, each with a PASS or FAIL verdict.
 
 Scan
 ----
 
-There are 16 chains from scan_in[k] to scan_out[k], shifted with scan_en at
-1: chains 0 to 12 on clk_dac, 13 and 14 on clk_rx and 15 on clk_cfg. Every
-stage inverts, so a chain of odd length delivers its input inverted. The
-chain order is written by the layout to ``build/rfdac/scan_chains.tsv``. The
-two reset synchronizers are not in any chain.
+The block has 16 chains from scan_in[k] to scan_out[k]. scan_en is held at
+0 by the func constraints and at 1 by the scan_shift constraints. It is
+therefore timed in neither mode, and the SoC must let it settle before the
+next clock edge after a change. Capture cycles run with scan_en at 0 and
+fall under the func constraints.
+
+==========================  =======================  =====  ======================
+Chains                      Clock (func, shift)      Flops  scan_out gives scan_in
+==========================  =======================  =====  ======================
+0 to 5, 7 to 11             clk_dac, scan_clk_dac    496    as shifted in
+6, 12                       clk_dac, scan_clk_dac    497    inverted
+13, 14                      clk_rx, scan_clk_rx      256    as shifted in
+15                          clk_cfg, scan_clk_cfg    95     inverted
+==========================  =======================  =====  ======================
+
+The lengths come from ``build/rfdac/scan_chains.tsv`` of the layout of run
+full6, 7,057 flip-flops in all. Every layout run writes the file again,
+one line per flip-flop with the chain, the position (0 next to scan_in),
+the instance and the clock, so the hand-off must take the file of the
+delivered layout. The four reset synchronizer flip-flops are in no
+chain.
+
+The kit's scan flip-flops have only an inverted output (QN), and each
+chain is stitched from every flip-flop's QN to the next scan input, so
+every stage inverts. The lane flip-flops reach the next stage through a
+non-inverting buffer of their own, and each scan port has a non-inverting
+buffer. A chain with an odd number of stages therefore delivers scan_in
+inverted, and the flip-flop at position p holds the bit that entered at
+scan_in inverted p times. An inverter that timing repair puts on a shift path
+inverts once more. The scan shift simulation (``make check-scan``) counts
+such inverters in the netlist and checks the length and the inversion of
+every chain by simulation. On the final netlist of run full6 it confirmed
+every row of the table above.
+
+What the timing views leave out
+-------------------------------
+
+The timing views are written from the func constraints, with the
+constraints' input drivers taken out, so that the integrator's own drivers
+are not counted twice. The plain SDC files keep them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Left out
+     - Where it is given instead
+   * - lane clocks as generated clocks (each lane clock pin is an output
+       with an inverting combinational arc from clk_dac)
+     - the integrator creates lane_*_clk on those pins, generated from
+       clk_dac, divided by 1 and inverted, as the plain func SDC does
+   * - the window between lane data and lane clock (the clock path that
+       both share gets no common path credit, and the derates act on all
+       of it)
+     - per-lane skew reports at SS and FF, and sign-off slack on the flat
+       block
+   * - the 941 ps bounds between clk_cfg and clk_dac
+     - they start and end inside the block, and the plain SDC files carry
+       them for flat timing
+   * - the 941 ps bounds on rst_dac_n and rst_cfg_n
+     - the plain SDC files
+   * - mode scan_shift and the scan ports in it
+     - the plain scan_shift SDC files, for flat timing with the netlist and
+       parasitics
+
+The SRAMs have only a typical view, which serves at SS and at FF with the
+derate of 10%. Every sign-off slack on a path that touches an SRAM, the
+power at the workload and the IR drop are therefore estimates.

@@ -40,6 +40,8 @@ lane4             and a BUFx24 leaf buffer                     4.3     4.4
 lane8             and the first chain buffer 22 um east        3.9     4.7
 lane14            port buffers back, lane5's flow otherwise    2.8     3.1
 lane13            and each scan tap sized by bit               3.0     2.9
+lane17            lane14 with hold repaired to 10 ps and the   2.9     3.2
+                  slew ECO
 ================  ===========================================  ======  ======
 
 Taking the port buffer off each data bit shortened D and C by about 20 ps
@@ -63,25 +65,35 @@ worst side within 0.1 ps of lane14, and it was not kept.
 What landed
 -----------
 
-The flow keeps lane14: the port buffers in the top row under pins 0.384 um
-apart, the flip-flops in the six rows below, the lane clock's inverter 22 um
-west of the lane centre, and the trim stage between routing and the final
-stage (``flow/lane_trim.tcl``), which sizes the chain from every candidate's
-window slack at SS and at FF, each corner in a session of its own, and
-routes the changed cells again, in two rounds. The plan's section Lane
-window gives the budget.
+The flow keeps lane14, as lane17, with the slew and hold repairs that the
+sign-off run record15 called for. The port buffers stand in the top row
+under pins 0.384 um apart, the flip-flops in the six rows below, and the
+lane clock's inverter 22 um west of the lane centre. The stage between
+routing and the final stage (``flow/lane_trim.tcl``) sizes each chain from
+every candidate's window slack at SS and at FF, each corner in a session of
+its own, and routes the changed cells again, in two rounds. A last step of
+that stage (``flow/eco_slew.tcl``) sizes up any driver whose net is over
+288 ps of slew at SS on the extracted block. The plan's section Lane window
+gives the budget.
 
-Per lane, worst side of the window in ps, before on full4 and after on the
-final layout:
+Per lane, worst side of the window in ps in the per-lane skew report, before
+on full4 and after on the final layout (lane17, which the final run
+rebuilds):
 
 ======  ==============  ==============  ==============  ==============
 Lane    SS before       SS after        FF before       FF after
 ======  ==============  ==============  ==============  ==============
-ie      0.1 (hold)      3.2 (hold)      1.7 (setup)     3.1 (setup)
-io      0.2 (hold)      3.3 (hold)      1.3 (setup)     3.3 (setup)
-qe      0.3 (hold)      2.8 (hold)      1.2 (setup)     3.3 (setup)
-qo      0.3 (hold)      3.7 (setup)     1.3 (setup)     3.3 (setup)
+ie      0.1 (hold)      3.3 (hold)      1.7 (setup)     3.3 (setup)
+io      0.2 (hold)      3.5 (hold)      1.3 (setup)     3.5 (setup)
+qe      0.3 (hold)      3.5 (hold)      1.2 (setup)     3.2 (setup)
+qo      0.3 (hold)      2.9 (hold)      1.3 (setup)     3.5 (setup)
 ======  ==============  ==============  ==============  ==============
+
+Sign-off's own extraction gives the lane paths slightly less: 2.4 ps of hold
+at SS and 3.0 ps of setup at FF on run record17. The flow now repairs hold
+to 10 ps (it was 5), since sign-off found 3.9 ps of hold on rx_in at FF on
+the layout before (record15). On lane17 every hold path outside the lane
+windows keeps 8.2 ps or more at every corner in both modes.
 
 The trim's first round took the worst sides from 1.4 to 1.8 ps, as the
 clock tree step had sized the chains on estimated wires with both corners
@@ -90,11 +102,12 @@ loaded, to 3.0 to 3.3 ps; the second round added up to 0.3 ps.
 Still open
 ----------
 
-The 5 ps aimed at is not met. The lane window keeps 2.8 ps at SS (lane qe,
-hold side) and 3.1 ps at FF (lane ie, setup side). What limits it is the
-derate on about 165 ps of unshared path at SS (16.4 ps of the 34 ps), the
-min and max slews and the data's rise and fall (7.3 ps), the spread of the
-bits (3.0 ps) and the shift of the chain against the data between corners
-(4.3 ps). A larger margin needs a shorter unshared path, which the port
+The 5 ps aimed at is not met. The lane window keeps 2.9 ps at SS (lane qo,
+hold side) and 3.2 ps at FF (lane qe, setup side) in the per-lane skew
+report, and sign-off's slack on the lane paths is 2.4 ps (hold at SS). What
+limits it is the derate on about 165 ps of unshared path at SS (16.3 ps of
+the 34 ps), the min and max slews and the data's rise and fall (7.2 ps), the
+spread of the bits (3.0 ps) and the shift of the chain against the data
+between corners (4.0 ps). A larger margin needs a shorter unshared path, which the port
 buffer and the flip-flop's own delay bound, or a lane clock launched by a
 flip-flop like the data, which is a change of the RTL.

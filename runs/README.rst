@@ -97,11 +97,80 @@ last column gives the paths and the diagnosis.
      - 6,584.9 um2
      - full4 (``make signoff``): SIGNOFF PASS, 29 checks, and every own
        check passes
+   * - lane0 to lane16
+     - lane interface experiments, builds ``build/laneN``
+     - GDS
+     - lane windows only
+     - n/a
+     - lane windows only
+     - 0
+     - n/a
+     - n/a
+     - worst window side from 0.1 to at most 4.6 ps
+       (2026-12-21-lane-margin)
+   * - route-6
+     - flip-flops driving their pins, commit acf9aed (lane6)
+     - GDS
+     - +4.1 ps (sign-off)
+     - 0
+     - +4.1 ps (sign-off)
+     - 0
+     - pass
+     - 6,537.7 um2
+     - preview: 27 checks pass; electrical fails port_buffers on the 280
+       lane data pins, so the port buffers came back
+   * - route-7
+     - port buffers back, commit 66fd940 (lane15)
+     - GDS
+     - +3.2 ps (sign-off)
+     - 0
+     - +1.4 ps (sign-off)
+     - 0
+     - pass
+     - 6,557.5 um2
+     - record15: electrical fails slew at SS on one scan_en inverter,
+       343 ps against 320 ps; rx_in hold at FF 3.9 ps
+   * - route-8
+     - slew ECO, hold repaired to 10 ps, commit ad7f187 (lane17)
+     - GDS
+     - +3.0 ps (sign-off)
+     - 0
+     - +2.4 ps (sign-off)
+     - 0
+     - pass
+     - 6,578.2 um2
+     - record17 (``signoff run --record``): SIGNOFF PASS, 28 checks;
+       figures in ``signoff.csv``
+   * - full5
+     - clean clone of commit 32a55ec
+     - GDS
+     - +3.0 ps (sign-off)
+     - 0
+     - +2.4 ps (sign-off)
+     - 0
+     - pass
+     - 6,578.2 um2
+     - ``make signoff``: SIGNOFF PASS, 29 checks, every own check passes;
+       the layout of lane17, byte for byte
+   * - full6
+     - clean clone of commit 271a0f2, release 1.0
+     - GDS
+     - +3.0 ps (sign-off)
+     - 0
+     - +2.4 ps (sign-off)
+     - 0
+     - pass
+     - 6,578.2 um2
+     - ``make signoff``: SIGNOFF PASS, 29 checks, every own check passes;
+       views and release run (2026-12-21-release-1.0)
 
 Sign-off report excerpts: ``signoff-2026-12-21-full2.txt`` (route-3),
-``signoff-2026-12-21-full3.txt`` (route-4) and ``signoff-2026-12-21-full4.txt``
-(route-5). ``signoff.csv`` holds the main
-figures of the last whole run, written by ``signoff run --record``.
+``signoff-2026-12-21-full3.txt`` (route-4), ``signoff-2026-12-21-full4.txt``
+(route-5) and ``signoff-2026-12-21-full6.txt`` (full6). ``signoff.csv`` holds
+the main figures of run record17, written by ``signoff run --record``, which
+full5 and full6 measured again to the last digit. ``paths-full6.txt``,
+``lane-skew-full6.txt`` and ``units-full6.png`` come from ``make records`` on
+full6.
 
 Verification notes
 ------------------
@@ -151,6 +220,8 @@ Known weaknesses:
   in ``make signoff``, on the final netlist.
 - The random start uses the simulator's two-state mode, which its release
   still calls a trial.
-- The sign-off DRC deck ran on 62 of the die's 308 windows.
-- The lane windows and SS hold pass with less than 2 ps; a different
-  extraction can move them by that much.
+- Sign-off's drc checks a sample of the die's 308 windows
+  (2026-12-21-drc-coverage).
+- The lane windows keep 2.9 ps at SS and 3.2 ps at FF in the per-lane skew
+  report, and 2.4 ps of sign-off slack, short of the 5 ps aimed at
+  (2026-12-21-lane-margin).
