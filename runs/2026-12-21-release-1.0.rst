@@ -25,6 +25,8 @@ views          271a0f2   ``make views`` (with ``check-views``) and       every p
 release-1.0    271a0f2   ``signoff run signoff/rfdac.toml --release``    SIGNOFF PASS, 29
                                                                          checks, nothing
                                                                          open
+CI             1087fc6   ``.ci/run`` with an empty HOME                  14 of 14 steps,
+                                                                         605 s
 drc seeds      32a55ec   ``signoff run ... --only drc --seed N``,        PASS each, 165 of
                          N = 1 to 4                                      308 windows with
                                                                          full6's draw
