@@ -29,3 +29,22 @@ define run_equivalence
 	  grep -h "Verdict" run.log || tail -20 run.log; \
 	  exit $$status
 endef
+
+# The endpoints whose next state differs between two synthesized netlists
+# of one design, with registers paired by name: new netlist, old netlist,
+# folder, endpoint list. The checker must find a difference and decide every
+# point.
+define run_change_points
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	cp $(1) $(3)/in/new.v
+	cp $(2) $(3)/in/old.v
+	sed -e "s|@TOP@|$(DESIGN_TOP)|" -e "s|@LIBERTY@|$(call quoted_list,$(SLOW_LIBS) $(MACRO_LIBS))|" \
+	  -e "s|@CLOCKS@|$(subst $(space),$(comma)$(space),$(CLOCK_PORTS))|" -e "s|@CONSTANTS@|$(SCAN_ENABLE): 0|" \
+	  -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" tools/change_points_job.yaml > $(3)/job.yaml
+	cd "$$(realpath $(3))"; status=0; \
+	  $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || status=$$?; \
+	  grep -h "Verdict" run.log || tail -20 run.log; \
+	  test $$status -eq 1 || { echo "the change check ended with $$status, not with a difference"; exit 1; }
+	python3 tools/change_points.py $(3)/report.json $(4)
+endef
