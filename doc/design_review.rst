@@ -104,3 +104,51 @@ script and check.
      - Forced choices update the state like free ones, with clamped
        states, so later free choices cancel them.
      - model/check_encoder.py (mean of t); test=shaping
+
+Release 1.1 change review
+-------------------------
+
+The change of release 1.1 (an underflow repeats the beat before) was
+reviewed before its layout work, against the requirements, this
+specification, and the changed RTL and model. The cases worked through were
+an underflow as the first beat after rst_dac_n ends, at CTRL.mute 0 and 1,
+in the first cycle after an unmute and in the cycle of each mute change,
+runs of 1, 2 and 100 underflows in mid-stream, the droop address and the
+previous unary count across a repeated beat, table accesses that meet
+underflows, each reset alone with an underflow in the first cycle after it,
+the UNDERFLOW counter and its clear, the 17-cycle latency and the stage-1
+registers, which have no reset, from an unknown start. The RTL and the model
+agreed with each other and with the specification in every case, beat by
+beat. The faults were in the specification's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The interface gave the release 1.0 and 1.1 outcomes of an underflow
+       side by side without saying which one it specifies. A valid beat
+       followed by an underflow gives x = 0 on every lane by one and the
+       beat before by the other, and a bench may follow either.
+     - medium
+     - The interface specifies release 1.1 and says where release 1.0
+       differs.
+     - test=underflow, which fails on the RTL of release 1.0
+   * - E2
+     - The plan's pipeline table still gave stage 1 a zero fill.
+     - minor
+     - Stage 1 holds the beat on an underflow.
+     - none (text)
+   * - E3
+     - An underflow after a muted beat was said to be zero, which reads as
+       the zero code. It is live, leaves as the code of x = 0 (the idle
+       code) and is counted.
+     - minor
+     - The text names the idle code and the count.
+     - test=mute and test=reset_dac, which expect the idle code for the
+       first live beat

@@ -7,7 +7,8 @@ switched-capacitor arrays. A register port on clk_cfg writes and reads the
 tables and the status. A 256-bit RX bus passes through on clk_rx. This
 document gives everything that can be seen at the ports. The arithmetic of the
 codes is given in the plan (section Data path arithmetic), which is part of
-this specification.
+this specification. It specifies release 1.1, and section Sample stream says
+where release 1.0 differs.
 
 Ports
 -----
@@ -55,8 +56,22 @@ and Q1 in bits 63:48, each a 16-bit two's complement code. Sample 0 is the
 earlier one. The I-even lane takes I0, I-odd takes I1, Q-even takes Q0 and
 Q-odd takes Q1, so the I array receives I0 then I1 in each cycle and the Q
 array Q0 then Q1. There is no back-pressure. A cycle in which s_axis_tvalid is
-low is an underflow: the beat is replaced by four zero samples, which are
-processed like any other sample, and the underflow counter counts it.
+low is an underflow, and s_axis_tdata is then ignored. The underflow beat
+repeats the beat that entered the chain in the cycle before, all four samples
+as they were taken, and is processed like any other beat. UNDERFLOW counts it
+when it is live.
+
+A run of underflows therefore holds one beat. Where the beat before was
+muted, or entered while the clk_dac domain was in reset, its four input codes
+are 0, so the underflow beat has x = 0 on every lane. It is live, leaves as
+the codes of x = 0 (the idle code, not the zero code) and is counted. An
+underflow beat repeats the input codes only. The droop address, the previous
+code and the previous unary count of its samples follow from the repeated
+codes as for any other beat, so a repeated beat does not in general give a
+repeated lane code.
+
+This document specifies release 1.1. In release 1.0 an underflow beat is
+four zero samples instead, and nothing else differs at the ports.
 
 The beat sampled on rising edge n of clk_dac appears on the lanes after rising
 edge n + 17. The latency is fixed at 17 cycles for every sample, whatever the

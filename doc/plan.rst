@@ -20,8 +20,10 @@ infinity.
 Lane split and previous codes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A live beat gives the four input codes x (I0, I1, Q0, Q1), each set to 0 when
-s_axis_tvalid is low. A muted beat gives x = 0 on every lane. The previous
+A live beat gives the four input codes x (I0, I1, Q0, Q1). When s_axis_tvalid
+is low, each x keeps its value of the beat before, since the stage-1 register
+loads its own output (release 1.0 set each x to 0 instead). A muted beat, and
+a beat that enters during reset, gives x = 0 on every lane. The previous
 code p of a sample is the input code of the sample before it on the same
 array: for I-odd it is I-even of the same beat, for I-even it is I-odd of the
 beat before. The same holds for Q. After reset p is 0.
@@ -153,7 +155,7 @@ The beat sampled on edge 0 leaves the output register on edge 17.
 Stage  Unit              Work
 =====  ================  ==============================================================
 0      input alignment   s_axis register
-1      input alignment   lane split, zero fill, mute flag, previous codes; droop address
+1      input alignment   lane split, underflow hold, mute flag, previous codes; droop address
 2      predistorter      droop-table read, corner values registered
 3-4    predistorter      first interpolation (a0, a1)
 5-6    predistorter      second interpolation (corr)
