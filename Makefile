@@ -7,7 +7,16 @@ DESIGN_TOP = rfdac
 SECOND_ORDER_LEVELS ?= 6
 THREADS ?= 8
 
+# ECO=NAME builds the functional ECO of that name on the released layout,
+# in build/NAME, from the released tree with the patch in eco/ applied.
+ECO ?=
+ifeq ($(ECO),)
 BUILD ?= build/$(DESIGN_TOP)
+DESIGN_JSON = design.json
+else
+BUILD = build/$(ECO)
+DESIGN_JSON = $(BUILD)/src/design.json
+endif
 SYNTH_DIR = $(BUILD)/synth
 STAMPS = $(BUILD)/stamps
 
@@ -18,9 +27,9 @@ include tools/tools.mk
 include tools/equiv.mk
 
 # sources and functional constraints as design.json lists them
-design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
-RTL_FILES ?= $(sort $(wildcard $(call design_field,["files"])))
-SDC_FILE ?= $(firstword $(call design_field,["flow"]["sdc"]))
+design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(2)"))$(1)))' 2> /dev/null)
+RTL_FILES ?= $(sort $(wildcard $(call design_field,["files"],$(DESIGN_JSON))))
+SDC_FILE ?= $(firstword $(call design_field,["flow"]["sdc"],design.json))
 
 # The functional constraints source their common part from their own folder
 # and sdc.tcl from the sign-off install, so both folders are passed on.
@@ -92,8 +101,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # the hooks after placement read these
 export RFDAC_SDC = $(abspath $(SDC_FILE))
+ifeq ($(ECO),)
 export SCAN_CHAIN_FILE = $(CURDIR)/$(BUILD)/scan_chains.tsv
+else
+export SCAN_CHAIN_FILE = $(CURDIR)/build/$(DESIGN_TOP)/scan_chains.tsv
+endif
 
+ifeq ($(ECO),)
 FLOORPLAN_ODB = $(RESULTS)/2_floorplan.odb
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILES) flow/config.mk flow/outline.tcl flow/columns.tcl \
   flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl tools/tools.mk
@@ -197,6 +211,10 @@ define trim_round
 	  TRIM_ODB=$(TRIM_DIR)/round$(2).odb FILL_CELLS="$(FILL_CELLS)")
 	test -s $(TRIM_DIR)/round$(2).odb
 endef
+else
+TRIM_ODB = $(RESULTS)/5_route.odb
+include flow/eco.mk
+endif
 
 
 # fill, the final report and the GDS
@@ -269,16 +287,46 @@ FORCE:
 # Every check runs, and the target fails if any of them failed.
 OWN_CHECKS = report clock-report-selftest check-scan check-scan-selftest check-xprop check-xprop-selftest \
   lane-skew-report lane-skew-selftest cell-report cell-report-selftest check-floorplan
-SIGNOFF_RUN_OUT = build/signoff/$(DESIGN_TOP)
+SIGNOFF_RUN_OUT = build/signoff/$(SIGNOFF_NAME)
+ECOS = eco1
 
-.PHONY: signoff
-signoff: final
+# Release 1.0 first, then each ECO on it, each with its own configuration.
+.PHONY: signoff signoff-layout
+signoff:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN_OUT) -j $(THREADS) || status=1; \
-	for check in $(OWN_CHECKS); do \
+	$(MAKE) --no-print-directory ECO= signoff-layout || status=1; \
+	for eco in $(ECOS); do \
+	  $(MAKE) --no-print-directory ECO=$$eco signoff-layout || status=1; \
+	done; \
+	exit $$status
+
+signoff-layout: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN_OUT) -j $(THREADS) 2>&1 | tee $(SIGNOFF_RUN_OUT).log || status=1; \
+	for check in $(OWN_CHECKS) $(if $(ECO),check-eco-unchanged check-eco-unchanged-selftest); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# The ECO leaves the lane outputs, the forwarding chains and the clock trees
+# of the release as they were: every figure of the per-lane skew reports and
+# of the clock reports, tree and lane lines, within 0.5 ps of the release's.
+UNCHANGED_PAIRS = $(foreach corner,ss ff,build/$(DESIGN_TOP)/reports/lane_skew_$(corner).txt $(REPORT_OUT)/lane_skew_$(corner).txt) \
+  $(foreach corner,slow fast,build/$(DESIGN_TOP)/final/reports/func_$(corner).rpt $(REPORT_DIR)/func_$(corner).rpt)
+
+check-eco-unchanged: report lane-skew-report
+	$(MAKE) --no-print-directory ECO= report lane-skew-report
+	python3 tests/compare_reports.py --tolerance 0.5 $(UNCHANGED_PAIRS)
+
+# must fail once one lane's clock C is 0.6 ps off in a copy of the report
+check-eco-unchanged-selftest: check-eco-unchanged
+	mkdir -p $(REPORT_OUT)/selftest
+	awk '!done && $$1 == "ie" { $$5 = sprintf("%.1f", $$5 + 0.6); done = 1 } { print }' \
+	  $(REPORT_DIR)/func_slow.rpt > $(REPORT_OUT)/selftest/func_slow_shifted.rpt
+	status=0; python3 tests/compare_reports.py --tolerance 0.5 build/$(DESIGN_TOP)/final/reports/func_slow.rpt \
+	  $(REPORT_OUT)/selftest/func_slow_shifted.rpt > $(REPORT_OUT)/selftest/unchanged.txt || status=$$?; \
+	cat $(REPORT_OUT)/selftest/unchanged.txt; \
+	test $$status -eq 1 && grep -q "^  line .* against " $(REPORT_OUT)/selftest/unchanged.txt
 
 # The clock report must fail once its limits lie below the built trees.
 clock-report-selftest: $(FINAL_DIR)/$(DESIGN_TOP).gds $(REPORT_SCRIPTS)

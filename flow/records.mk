@@ -24,9 +24,16 @@ MAGICK_THREAD_LIMIT=$(RECORD_THREADS) $(RECORD_PYTHON) flow/unit_picture.py --pl
   --name $(3) --work $(RECORD_WORK) --threads $(RECORD_THREADS) --out $(2)
 endef
 
-.PHONY: records record-excerpts record-picture records-selftest
+.PHONY: records record-excerpts record-picture record-signoff records-selftest
 
-records: record-excerpts record-picture
+records: record-excerpts record-picture record-signoff
+
+# the sign-off verdicts as printed, with the build folder's own path made
+# relative to the project
+record-signoff:
+	@$(record_name_given)
+	@test -s $(SIGNOFF_RUN_OUT).log || { echo "no sign-off output in $(SIGNOFF_RUN_OUT).log"; exit 1; }
+	sed -e 's|$(realpath build)/|build/|g' -e 's|$(CURDIR)/||g' $(SIGNOFF_RUN_OUT).log > $(RECORD_DIR)/signoff-$(RECORD_NAME).txt
 
 record-excerpts:
 	@$(record_name_given)

@@ -1,6 +1,6 @@
 # These read the final DEF as it stands and never start the flow, so run
 # make final first.
-REPORT_OUT = build/reports
+REPORT_OUT = $(BUILD)/reports
 REPORT_THREADS ?= 4
 REPORT_TIMEOUT ?= 1800
 REPORT_DEF ?= $(FINAL_DIR)/$(DESIGN_TOP).def

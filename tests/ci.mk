@@ -40,8 +40,11 @@ check-model:
 check_floorplan = env CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" FLOW_CONFIG=flow/config.mk \
   timeout 600 openroad -no_init -no_splash -threads $(THREADS) -exit flow/check_floorplan.tcl
 
-check-floorplan: $(PLACED_ODB)
-	status=0; CHECK_DEF=$(BUILD)/placed.def $(check_floorplan) > $(BUILD)/check_floorplan.log 2>&1 || status=$$?; \
+# the placed design, or for an ECO its final layout, which has no placed stage
+FLOORPLAN_CHECK_DEF = $(if $(ECO),$(BUILD)/final/$(DESIGN_TOP).def,$(BUILD)/placed.def)
+
+check-floorplan: $(if $(ECO),$(BUILD)/final/$(DESIGN_TOP).gds,$(PLACED_ODB))
+	status=0; CHECK_DEF=$(FLOORPLAN_CHECK_DEF) $(check_floorplan) > $(BUILD)/check_floorplan.log 2>&1 || status=$$?; \
 	  grep -E '^(PASS|FAIL) |passed, ' $(BUILD)/check_floorplan.log || tail -20 $(BUILD)/check_floorplan.log; \
 	  exit $$status
 
@@ -49,12 +52,23 @@ check-floorplan-selftest: $(PLACED_ODB)
 	python3 tests/check_floorplan_selftest.py $(BUILD)/placed.def $(BUILD)/floorplan_selftest -- $(check_floorplan)
 
 # sign-off groups that CI runs, to which the bench's later checks are added
-SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
+SIGNOFF_NAME = $(DESIGN_TOP)$(if $(ECO),_$(ECO))
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT ?= build/signoff
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_function -j $(THREADS)
+
+# the same checks on each ECO's patched tree
+signoff-eco-function:
+	status=0; \
+	for eco in $(ECOS); do \
+	  $(MAKE) --no-print-directory ECO=$$eco eco-source || { status=1; continue; }; \
+	  signoff run signoff/$(DESIGN_TOP)_$$eco.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_$${eco}_function \
+	    -j $(THREADS) || status=1; \
+	done; \
+	exit $$status
 
 signoff-early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(SIGNOFF_OUT)/ci_early -j $(THREADS)
@@ -62,7 +76,7 @@ signoff-early: $(PLACED_ODB)
 # Every step runs even after one fails, so that one failure hides no other,
 # and the times of the steps are printed at the end.
 CI_THREADS = 4
-CI_STEPS = signoff-function check-model check-random-start check-random-start-selftest place equiv signoff-early \
+CI_STEPS = signoff-function signoff-eco-function check-model check-random-start check-random-start-selftest place equiv signoff-early \
   check-floorplan check-floorplan-selftest placed-netlist check-scan-placed check-scan-placed-selftest \
   check-xprop-placed check-xprop-placed-selftest
 

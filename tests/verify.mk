@@ -1,6 +1,6 @@
 include tools/sim.mk
 
-VERIFY_DIR = build/verify
+VERIFY_DIR = $(BUILD)/verify
 FINAL_NETLIST = $(BUILD)/final/$(DESIGN_TOP).v
 CELL_MODELS = $(sort $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*.v))
 MACRO_MODELS = $(foreach macro,$(MACROS),rtl/models/$(macro).v)

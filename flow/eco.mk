@@ -1,0 +1,87 @@
+# A functional ECO: the released tree with eco/$(ECO).patch applied, its
+# synthesis, the endpoints whose next state changed, their new fan-in cones,
+# and those cones copied into the released routed database. The release is
+# built first with its own sources and is never rebuilt from the patch.
+RELEASE_BUILD = build/$(DESIGN_TOP)
+RELEASE_RESULTS = $(CURDIR)/$(RELEASE_BUILD)/orfs/results/asap7/$(DESIGN_TOP)/base
+RELEASE_ODB = $(RELEASE_RESULTS)/6_final.odb
+RELEASE_SYNTH = $(RELEASE_BUILD)/synth/$(DESIGN_TOP).v
+ECO_SOURCE = $(BUILD)/src
+ECO_PATCH = eco/$(ECO).patch
+RELEASED_TREE = rtl tb model tests/cases design.json
+
+# the released tree with the change, and its test cases made again by the
+# patched model
+SOURCE_INPUTS = $(ECO_PATCH) $(shell find $(RELEASED_TREE) -type f | sort) flow/eco_source.py
+
+$(STAMPS)/source.sha: FORCE
+	$(call input_hash,$(SOURCE_INPUTS),$(ECO))
+
+$(ECO_SOURCE)/design.json: $(STAMPS)/source.sha
+	test -s $(ECO_PATCH) || { echo "no patch $(ECO_PATCH)"; exit 1; }
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl tb model design.json $(ECO_SOURCE)/
+	cp -r tests/cases $(ECO_SOURCE)/tests/
+	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	python3 $(ECO_SOURCE)/model/make_cases.py > $(ECO_SOURCE)/cases.log
+	python3 flow/eco_source.py $(ECO_SOURCE)
+
+eco-source: $(ECO_SOURCE)/design.json
+
+$(STAMPS)/synth.sha: $(ECO_SOURCE)/design.json
+
+# the release, built from its own tree in a make of its own
+release:
+	$(MAKE) --no-print-directory ECO= THREADS=$(THREADS) final
+
+$(RELEASE_ODB) $(RELEASE_SYNTH): release
+
+# Every point whose function differs, found by the equivalence checker on
+# the two synthesized netlists with registers paired by name.
+CHANGE_POINTS = $(BUILD)/change_points.txt
+
+$(STAMPS)/points.sha: FORCE $(SYNTH_NETLIST) release
+	$(call input_hash,$(SYNTH_NETLIST) $(RELEASE_SYNTH) tools/equiv.mk tools/change_points_job.yaml tools/change_points.py,$(TOOL_VERSIONS))
+
+$(CHANGE_POINTS): $(STAMPS)/points.sha
+	$(call run_change_points,$(SYNTH_NETLIST),$(RELEASE_SYNTH),$(BUILD)/change_check,$@)
+
+# the new fan-in cones of those points, from the new synthesis
+ECO_CONES = $(BUILD)/cones.tsv
+
+$(ECO_CONES): $(CHANGE_POINTS) flow/eco_cones.py
+	python3 flow/eco_cones.py $(RELEASE_SYNTH) $(SYNTH_NETLIST) $(CHANGE_POINTS) $@ \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --prefix $(ECO) | tee $(BUILD)/cones.log
+
+# The cones go into the released routed database, and the touched paths are
+# then timed with extracted wires at SS and at FF, one corner a session. The
+# final stage reads the result under the router's usual name.
+ECO_DIR = $(BUILD)/eco
+ECO_INPUTS = $(ECO_CONES) $(SDC_FILES) flow/eco_apply.tcl flow/eco_timing.tcl flow/load_layout.tcl tools/tools.mk
+
+$(STAMPS)/eco.sha: FORCE $(ECO_CONES) release
+	$(call input_hash,$(ECO_INPUTS) $(RELEASE_ODB),$(FILL_CELLS) $(ECO_HOLD_MARGIN_PS) $(TOOL_VERSIONS))
+
+# hold margin of the repair on the new nets, below the flow's, so that no
+# path of the release is held short of it
+ECO_HOLD_MARGIN_PS = 5
+
+$(TRIM_ODB): $(STAMPS)/eco.sha $(ECO_CONES)
+	rm -rf $(ECO_DIR) $(RESULTS)/[5-6]_*
+	mkdir -p $(ECO_DIR) $(RESULTS)
+	cp $(RELEASE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
+	$(call run_layout_script,flow/eco_apply.tcl,$(RELEASE_ODB),$(ECO_DIR)/eco.rpt,\
+	  LAYOUT_CORNERS="slow fast" ECO_PATCH=$(ECO_CONES) ECO_PREFIX=$(ECO) ECO_ODB=$(ECO_DIR)/eco.odb \
+	  FILL_CELLS="$(FILL_CELLS)" HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS))
+	$(call run_layout_script,flow/eco_timing.tcl,$(ECO_DIR)/eco.odb,$(ECO_DIR)/timing_slow.rpt,\
+	  REPORT_CORNER=slow ECO_PATCH=$(ECO_CONES) ECO_PREFIX=$(ECO))
+	$(call run_layout_script,flow/eco_timing.tcl,$(ECO_DIR)/eco.odb,$(ECO_DIR)/timing_fast.rpt,\
+	  REPORT_CORNER=fast ECO_PATCH=$(ECO_CONES) ECO_PREFIX=$(ECO))
+	grep -v "^placed\|^removed\|^nets routed" $(ECO_DIR)/eco.rpt
+	cat $(ECO_DIR)/timing_slow.rpt $(ECO_DIR)/timing_fast.rpt
+	cp $(ECO_DIR)/eco.odb $@
+
+eco: $(BUILD)/final/$(DESIGN_TOP).gds $(BUILD)/final/$(DESIGN_TOP).png
+
+.PHONY: eco-source release eco
