@@ -97,8 +97,12 @@ verdict outline [expr {abs($ratio - 1.6) <= 0.016}] \
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
+# fillers, which a final layout holds, are free area
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

@@ -58,7 +58,8 @@ $(ECO_CONES): $(CHANGE_POINTS) flow/eco_cones.py
 # then timed with extracted wires at SS and at FF, one corner a session. The
 # final stage reads the result under the router's usual name.
 ECO_DIR = $(BUILD)/eco
-ECO_INPUTS = $(ECO_CONES) $(SDC_FILES) flow/eco_apply.tcl flow/eco_timing.tcl flow/load_layout.tcl tools/tools.mk
+ECO_INPUTS = $(ECO_CONES) $(SDC_FILES) flow/eco_apply.tcl flow/eco_timing.tcl flow/eco_keepout.py flow/load_layout.tcl \
+  tools/tools.mk
 
 $(STAMPS)/eco.sha: FORCE $(ECO_CONES) release
 	$(call input_hash,$(ECO_INPUTS) $(RELEASE_ODB),$(FILL_CELLS) $(ECO_HOLD_MARGIN_PS) $(TOOL_VERSIONS))
@@ -71,8 +72,11 @@ $(TRIM_ODB): $(STAMPS)/eco.sha $(ECO_CONES)
 	rm -rf $(ECO_DIR) $(RESULTS)/[5-6]_*
 	mkdir -p $(ECO_DIR) $(RESULTS)
 	cp $(RELEASE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
+	$(RECORD_PYTHON) flow/eco_keepout.py --def $(RELEASE_BUILD)/final/$(DESIGN_TOP).def --tech-lef $(TECH_LEF) \
+	  --cones $(ECO_CONES) --out $(ECO_DIR)/keepout.tsv
 	$(call run_layout_script,flow/eco_apply.tcl,$(RELEASE_ODB),$(ECO_DIR)/eco.rpt,\
 	  LAYOUT_CORNERS="slow fast" ECO_PATCH=$(ECO_CONES) ECO_PREFIX=$(ECO) ECO_ODB=$(ECO_DIR)/eco.odb \
+	  ECO_KEEPOUT=$(ECO_DIR)/keepout.tsv \
 	  FILL_CELLS="$(FILL_CELLS)" HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS))
 	$(call run_layout_script,flow/eco_timing.tcl,$(ECO_DIR)/eco.odb,$(ECO_DIR)/timing_slow.rpt,\
 	  REPORT_CORNER=slow ECO_PATCH=$(ECO_CONES) ECO_PREFIX=$(ECO))

@@ -114,6 +114,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The new wires keep away from the clock wires, so that the clock trees keep
+# their loads. The keep-outs stand only while the ECO is routed.
+set keepouts {}
+set tech [$db getTech]
+set channel [open $::env(ECO_KEEPOUT)]
+foreach line [split [read $channel] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign [split $line "\t"] layer_name x0 y0 x1 y1
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    utl::error FLW 986 "no layer $layer_name for a keep-out"
+  }
+  lappend keepouts [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+}
+close $channel
+puts $report "keep-outs around the clock wires [llength $keepouts]"
+
 # The router follows every edit from here on and routes again what they touch.
 global_route -start_incremental
 
@@ -456,6 +475,9 @@ foreach net [lsort -unique $touched] {
 global_route -end_incremental
 set markers [file rootname $::env(LAYOUT_REPORT)]_drc.rpt
 detailed_route -output_drc $markers -verbose 0
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 puts $report "nets routed again [llength $rerouted]: [join [lsort $rerouted] { }]"
 if {[file exists $markers] && [file size $markers] > 0} {
   close $report
