@@ -138,7 +138,9 @@ beat. The faults were in the specification's text.
      - medium
      - The interface specifies release 1.1 and says where release 1.0
        differs.
-     - test=underflow, which fails on the RTL of release 1.0
+     - test=underflow (runs of 1, 2 and 100, droop address and previous
+       unary count across repeated beats) and test=underflow_edges, both of
+       which fail on the RTL of release 1.0
    * - E2
      - The plan's pipeline table still gave stage 1 a zero fill.
      - minor
@@ -150,5 +152,6 @@ beat. The faults were in the specification's text.
        code) and is counted.
      - minor
      - The text names the idle code and the count.
-     - test=mute and test=reset_dac, which expect the idle code for the
-       first live beat
+     - test=underflow_edges (first live beat after rst_dac_n, an unmute or
+       a table write, and after rst_cfg_n), which expects the idle code and
+       the count
