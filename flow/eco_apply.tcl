@@ -99,6 +99,16 @@ proc sinks_of {net} {
   return $sinks
 }
 
+# whether every pin that a net reaches through buffers is one of the given
+proc serves_only {net pins} {
+  foreach sink [sinks_of $net] {
+    if {[lsearch -exact $pins $sink] < 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -161,7 +171,6 @@ foreach end $ends {
   dict lappend endpoints_of $net "$instance/$pin"
 }
 set moved 0
-set old_drivers {}
 foreach end $ends {
   lassign $end instance pin net
   set inst [$block findInst $instance]
@@ -177,14 +186,7 @@ foreach end $ends {
       break
     }
     set upper [input_net [$driver getInst]]
-    set all_mine 1
-    foreach sink [sinks_of $upper] {
-      if {[lsearch -exact $mine $sink] < 0} {
-        set all_mine 0
-        break
-      }
-    }
-    if {!$all_mine} {
+    if {![serves_only $upper $mine]} {
       break
     }
     set head $upper
@@ -193,8 +195,14 @@ foreach end $ends {
   if {$head eq $target} {
     continue
   }
-  lappend old_drivers [driver_of $head]
-  foreach load [loads_of $head] {
+
+  # A net that also serves unchanged pins keeps them, and only the endpoint
+  # itself moves.
+  set loads [list $iterm]
+  if {[serves_only $head $mine]} {
+    set loads [loads_of $head]
+  }
+  foreach load $loads {
     $load disconnect
     $load connect $target
     incr moved

@@ -4,11 +4,10 @@ import sys
 
 import klayout.db as db
 
-# The ECO routes only its own nets, but a new wire beside a clock tree's root
-# nets, from the clock pin through the first buffer, adds to their load and
-# moves every arrival of the tree. The free routing space around the roots is
-# written as a list of keep-out rectangles, with room left for the wires that
-# already lie there.
+# The ECO routes only its own nets, but a new wire beside a clock net adds to
+# its load and moves every arrival behind it. The free routing space around
+# the clock nets near the ECO's cells is written as a list of keep-out
+# rectangles, with room left for the wires that already lie there.
 
 
 def read_layers(lef):
@@ -39,7 +38,7 @@ def read_routes(path):
         if not head:
             continue
         net = head.group(1)
-        clock = "+ USE CLOCK" in statement and ("( PIN " in statement or net.startswith("clknet_0_"))
+        clock = "+ USE CLOCK" in statement
         for part in re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]:
             match = re.match(r"\s*(M\d+)\s+(?:TAPER\s+)?(?:TAPERRULE\s+\S+\s+)?(.*)", part, re.S)
             if not match:
@@ -92,15 +91,15 @@ def main():
     parser.add_argument("--cones", required=True)
     parser.add_argument("--margin-um", type=float, default=10.0)
     parser.add_argument("--band-um", type=float, default=0.6)
-    parser.add_argument("--clearance-um", type=float, default=0.1)
+    parser.add_argument("--clearance-um", type=float, default=0.15)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     rules = read_layers(arguments.tech_lef)
     units, segments = read_routes(arguments.def_file)
-    roots = sorted({segment[0] for segment in segments if segment[6]})
-    if not roots:
-        raise SystemExit(f"{arguments.def_file}: no routed clock root net")
+    clocks = {segment[0] for segment in segments if segment[6]}
+    if not clocks:
+        raise SystemExit(f"{arguments.def_file}: no routed clock net")
 
     # the cells that the new cones join, with a margin
     names = set()
@@ -153,7 +152,7 @@ def main():
 
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"{len(lines)} keep-out rectangles around {', '.join(roots)} on {', '.join(arguments.layers)}")
+    print(f"{len(lines)} keep-out rectangles around {len(clocks)} clock nets on {', '.join(arguments.layers)}")
     return 0
 
 

@@ -24,9 +24,16 @@ MAGICK_THREAD_LIMIT=$(RECORD_THREADS) $(RECORD_PYTHON) flow/unit_picture.py --pl
   --name $(3) --work $(RECORD_WORK) --threads $(RECORD_THREADS) --out $(2)
 endef
 
-.PHONY: records record-excerpts record-picture record-signoff records-selftest
+.PHONY: records record-excerpts record-picture record-signoff record-eco-picture records-selftest
 
-records: record-excerpts record-picture record-signoff
+records: record-excerpts record-signoff $(if $(ECO),record-eco-picture,record-picture)
+
+# the changed area of an ECO against the release's layout
+record-eco-picture:
+	@$(record_name_given)
+	$(RECORD_PYTHON) flow/eco_picture.py --start-def build/$(DESIGN_TOP)/final/$(DESIGN_TOP).def \
+	  --final-def $(FINAL_DIR)/$(DESIGN_TOP).def --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --name $(ECO) --out $(RECORD_DIR)/$(RECORD_NAME)-area.png
 
 # the sign-off verdicts as printed, with the build folder's own path made
 # relative to the project
