@@ -9,10 +9,48 @@ straps that cross the core from south to north. The ports, their protocols
 and the register map are specified in the Blueberry-RFDAC interface and are
 not repeated here.
 
+Releases
+--------
+
+Release 1.1 is a functional ECO on the layout of release 1.0. Its one change
+at the ports is the underflow beat, which repeats the beat before instead of
+four zero samples (the Blueberry-RFDAC interface, section Sample stream).
+The ECO replaced the fan-in cones of the 64 stage-1 registers and of 24
+droop SRAM address pins and kept every other cell in its place and size, so
+pins, outline, layers, supply, clock trees, lane outputs and scan chains are
+those of release 1.0. Its views compare with those of release 1.0 as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.1 against release 1.0
+   * - ``rfdac.lef``
+     - the same, byte for byte
+   * - ``rfdac.gds``, ``rfdac.v``
+     - 143 cells added and 118 removed in the input alignment and by the
+       droop SRAMs' pin edges
+   * - ``rfdac_slow.spef``, ``rfdac_fast.spef``
+     - the nets that the ECO touched
+   * - ``rfdac_slow.lib``, ``rfdac_fast.lib``
+     - rewritten from the ECO layout. The arcs of scan_out[0] and
+       scan_out[2] differ most, because the last flip-flops of chains 0 and
+       2 (s_axis_tdata bits 4 and 40) also feed the new cones. The view check
+       holds every port of each view within 2 ps of flat timing on its own
+       layout.
+   * - plain SDC per mode and corner
+     - port delays resolved on the ECO layout, within 0.75 ps of release
+       1.0's
+   * - ``lane_skew_ss.txt``, ``lane_skew_ff.txt``
+     - every figure within 0.2 ps at SS and 0.1 ps at FF
+
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block to
+``make ECO=eco1 views`` writes the hand-off views of release 1.1 to
+``build/eco1/views/``, and ``make views`` those of release 1.0 to
 ``build/rfdac/views/``. The timing views and the parasitics come from one
 session per corner, and the timing views describe mode func.
 

@@ -63,7 +63,7 @@ when it is live.
 
 A run of underflows therefore holds one beat. Where the beat before was
 muted, or entered while the clk_dac domain was in reset, its four input codes
-are 0, so the underflow beat has x = 0 on every lane. It is live, leaves as
+are 0, so a live underflow beat after it has x = 0 on every lane, leaves as
 the codes of x = 0 (the idle code, not the zero code) and is counted. An
 underflow beat repeats the input codes only. The droop address, the previous
 code and the previous unary count of its samples follow from the repeated

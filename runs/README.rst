@@ -163,6 +163,53 @@ last column gives the paths and the diagnosis.
      - 6,578.2 um2
      - ``make signoff``: SIGNOFF PASS, 29 checks, every own check passes;
        views and release run (2026-12-21-release-1.0)
+   * - eco-1
+     - ECO eco1 on the layout of release 1.0, new gates as synthesized
+     - GDS
+     - -2.1 ps (flow, ECO paths)
+     - not judged
+     - -4.1 ps at FF (flow, ECO paths)
+     - 0
+     - 0 (router)
+     - 136 cells added
+     - new cells up to 87 um from their targets and unrepaired nets; the
+       stage then repairs the new nets (2026-12-21-eco1)
+   * - eco-2
+     - eco1 with the repair of the new nets
+     - GDS
+     - +3.0 ps (sign-off)
+     - 0
+     - +2.4 ps (sign-off)
+     - 0
+     - 0 (router)
+     - 6,582 um2
+     - sign-off structure found a pin left undriven by a removed full
+       adder, and power needed the workload's plusargs in full
+   * - eco-3 to eco-12
+     - eco1, routing keep-outs around clock nets; from eco-10 on, an
+       endpoint whose net serves other pins moves alone
+     - detailed routing, then GDS
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 47, 12, 6, then 0 (router)
+     - 6,582 um2
+     - eco-2 had lane and clock figures 0.6 ps off release 1.0's; three
+       keep-out sets left router violations, the next four 1.6, 0.3, 0.3
+       and 0.2 ps, then 0.5, 0.3 with a clock leaf rerouted, and 0.3 with
+       none; the last kept (2026-12-21-eco1)
+   * - eco1
+     - eco1 as committed, ECO=eco1
+     - GDS
+     - +3.0 ps (sign-off)
+     - 0
+     - +2.4 ps (sign-off)
+     - 0
+     - pass
+     - 6,582.0 um2
+     - ``signoff run signoff/rfdac_eco1.toml --record``: SIGNOFF PASS, 29
+       checks; every own check passes (2026-12-21-eco1)
 
 Sign-off report excerpts: ``signoff-2026-12-21-full2.txt`` (route-3),
 ``signoff-2026-12-21-full3.txt`` (route-4), ``signoff-2026-12-21-full4.txt``
@@ -212,6 +259,26 @@ the working tree after commit c89aeec, with other jobs on the machine, every
 step passed in 661 s. The random-start check passed all 30 runs, and its
 selftest saw each assertion fire once on its fault after the reset and none
 before it. The added steps took 67 s.
+
+The testbench of release 1.1 (in ``eco/eco1.patch``) adds the runs
+test=underflow and test=underflow_edges, and compares the beats after each
+segment with the model's codes. Its weaknesses:
+
+- Where the first live beat is an underflow, release 1.1 repeats a zero
+  beat and gives the idle code, as release 1.0 does, so those checks fail on
+  the RTL of release 1.0 only through the later underflows of the same
+  scripts. They were seen to fail on copies of the RTL that repeat without
+  the mute gate, keep the last valid beat through mute and reset, hold the
+  previous code, or take a wrong droop address.
+- No RTL copy with a wrong previous unary count was built; that fault was
+  only emulated in the model, and release 1.0's RTL fails the check.
+- The clk_dac edge at which a mute change or a reset reaches the stream is
+  measured by a calibration section, not taken from the specification; a
+  wrong offset shows as mismatches.
+- After rst_cfg_n the chain is muted, so the underflow in the first cycle
+  after it rises is checked only as the zero code and as not counted.
+- One request is outstanding at a time, so a table access and the unmute
+  that follows it cannot overlap.
 
 Known weaknesses:
 
