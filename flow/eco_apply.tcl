@@ -355,14 +355,80 @@ foreach line $removed {
 }
 puts $report "cells added [llength $new_cells], removed [llength $removed]"
 
+# The new cells start at the middle of the pins that they serve. Only the
+# fillers around them give way, and every other cell is locked while the new
+# ones are legalized.
+set row [lindex [$block getRows] 0]
+set row_height [[$row getSite] getHeight]
+set bucket [expr {12 * $row_height}]
+array set fillers_near {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lassign [center $inst] cx cy
+    lappend fillers_near([expr {$cx / $bucket}],[expr {$cy / $bucket}]) $inst
+  }
+}
+set gave_way 0
+
+proc legalize {insts} {
+  global fillers_near bucket row_height gave_way block
+  foreach inst $insts {
+    lassign [center $inst] x y
+    set width [[$inst getMaster] getWidth]
+    set bx [expr {$x / $bucket}]
+    set by [expr {$y / $bucket}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [expr {$bx + $dx}],[expr {$by + $dy}]
+        if {![info exists fillers_near($key)]} {
+          continue
+        }
+        set kept {}
+        foreach filler $fillers_near($key) {
+          lassign [center $filler] cx cy
+          if {abs($cx - $x) <= $width + 10 * $row_height && abs($cy - $y) <= 3.5 * $row_height} {
+            incr gave_way
+            odb::dbInst_destroy $filler
+          } else {
+            lappend kept $filler
+          }
+        }
+        set fillers_near($key) $kept
+      }
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $insts $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set target [dict create]
+foreach inst $created_insts {
+  lassign [dict get $placed_at [$inst getName]] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - $row_height / 2}]
+  $inst setPlacementStatus PLACED
+  dict set target [$inst getName] [list $x $y]
+}
+legalize $created_insts
+
 # Synthesis sized the new cones for ideal wires, so the new nets get the
 # electrical and timing repair that the flow gives every net, at both
-# corners. Every cell and net of the release is held as it is meanwhile, so
-# that only the new cones change.
+# corners, on their placed wires. Slew and capacitance keep a tenth in hand
+# for the routed wires, and the electrical repair runs again after the hold
+# repair, which may size gates down. Every cell and net of the release is
+# held as it is meanwhile, so that only the new cones change.
 set originals {}
 set held_nets {}
 foreach inst [$block getInsts] {
-  if {![string match "${prefix}_\[0-9\]*" [$inst getName]] && ![$inst isDoNotTouch]} {
+  if {[info exists released([$inst getName])] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend originals $inst
   }
@@ -378,86 +444,33 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-foreach inst $created_insts {
-  lassign [dict get $placed_at [$inst getName]] x y
-  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
-  $inst setPlacementStatus PLACED
-}
 set ::clock_tree_built 1
 read_sdc $::env(RFDAC_SDC)
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
+repair_design -slew_margin 10 -cap_margin 10
 foreach inst $originals {
   $inst setDoNotTouch 0
 }
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
+
+# the repair's buffers are legalized in the same way
 set created_insts {}
 foreach inst [$block getInsts] {
   if {![info exists released([$inst getName])]} {
     lappend created_insts $inst
-  }
-}
-puts $report "cells after repair [llength $created_insts]"
-
-# Each new cell starts at its target. Only the fillers around the targets
-# give way, and every other cell is locked while the new ones are legalized.
-set row [lindex [$block getRows] 0]
-set row_height [[$row getSite] getHeight]
-set margin [expr {12 * $row_height}]
-array set fillers_near {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    lassign [center $inst] cx cy
-    lappend fillers_near([expr {$cx / $margin}],[expr {$cy / $margin}]) $inst
-  }
-}
-set gave_way {}
-set target [dict create]
-foreach inst $created_insts {
-  dict set target [$inst getName] [center $inst]
-}
-foreach inst $created_insts {
-  lassign [center $inst] x y
-  set width [[$inst getMaster] getWidth]
-  set bx [expr {$x / $margin}]
-  set by [expr {$y / $margin}]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key [expr {$bx + $dx}],[expr {$by + $dy}]
-      if {![info exists fillers_near($key)]} {
-        continue
-      }
-      set kept {}
-      foreach filler $fillers_near($key) {
-        lassign [center $filler] cx cy
-        if {abs($cx - $x) <= $width + 10 * $row_height && abs($cy - $y) <= 3.5 * $row_height} {
-          lappend gave_way [$filler getName]
-          odb::dbInst_destroy $filler
-        } else {
-          lappend kept $filler
-        }
-      }
-      set fillers_near($key) $kept
+    if {![dict exists $target [$inst getName]]} {
+      dict set target [$inst getName] [center $inst]
     }
   }
 }
-puts $report "fillers removed around the new cells [llength $gave_way]"
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $created_insts $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize $created_insts
 check_placement -verbose
+puts $report "cells after repair [llength $created_insts]"
+puts $report "fillers removed around the new cells $gave_way"
 foreach inst $created_insts {
   lassign [dict get $target [$inst getName]] x y
   lassign [center $inst] cx cy

@@ -68,7 +68,26 @@ foreach {kind delay} {setup max hold min} {
   puts $report "$corner $kind violating endpoints through the ECO $violators"
   incr failures $violators
 }
+
+# Slew at SS is held to 288 ps on every net, as the release's own slew stage
+# holds it, with scan_en free, since sign-off judges its tree too.
+if {$corner eq "slow"} {
+  unset_case_analysis [get_ports scan_en]
+  set_max_transition 288 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set slow_pins 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+      puts $report [format "%s slew %.1f ps over the limit of %.1f ps at %s" $corner $slew $limit $pin]
+      incr slow_pins
+    }
+  }
+  puts $report "$corner pins over 288 ps of slew $slow_pins"
+  incr failures $slow_pins
+}
 close $report
 if {$failures > 0} {
-  utl::error FLW 992 "$failures paths through the ECO miss their timing at $corner"
+  utl::error FLW 992 "$failures paths or pins miss their timing or slew at $corner"
 }
