@@ -301,6 +301,7 @@ signoff:
 	exit $$status
 
 signoff-layout: final
+	mkdir -p $(dir $(SIGNOFF_RUN_OUT))
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN_OUT) -j $(THREADS) 2>&1 | tee $(SIGNOFF_RUN_OUT).log || status=1; \
 	for check in $(OWN_CHECKS) $(if $(ECO),check-eco-unchanged check-eco-unchanged-selftest); do \
