@@ -41,8 +41,9 @@ follows.
        holds every port of each view within 2 ps of flat timing on its own
        layout.
    * - plain SDC per mode and corner
-     - port delays resolved on the ECO layout, within 0.75 ps of release
-       1.0's
+     - port delays resolved on the ECO layout. They follow the mean clock
+       arrival at the port registers, which moved by 1.1 ps at SS and by
+       0.3 ps or less in the other files
    * - ``lane_skew_ss.txt``, ``lane_skew_ff.txt``
      - every figure within 0.2 ps at SS and 0.1 ps at FF
 

@@ -200,7 +200,7 @@ last column gives the paths and the diagnosis.
        and 0.2 ps, then 0.5, 0.3 with a clock leaf rerouted, and 0.3 with
        none; the last kept (2026-12-21-eco1)
    * - eco1
-     - eco1 as committed, ECO=eco1
+     - eco1 of commit 5d81bd5, ECO=eco1
      - GDS
      - +3.0 ps (sign-off)
      - 0
@@ -209,7 +209,35 @@ last column gives the paths and the diagnosis.
      - pass
      - 6,582.0 um2
      - ``signoff run signoff/rfdac_eco1.toml --record``: SIGNOFF PASS, 29
-       checks; every own check passes (2026-12-21-eco1)
+       checks; the figures in ``signoff.csv`` (2026-12-21-eco1)
+   * - full7
+     - clean clone of commit 2c3a06b, release 1.0 and eco1
+     - GDS
+     - +3.0 ps (sign-off, both)
+     - 0
+     - +2.4 ps (sign-off, both)
+     - 0
+     - pass
+     - 6,578.2 and 6,579.0 um2
+     - ``make signoff``: SIGNOFF PASS for both and every own check passes,
+       but make ends with an error from the copy of sign-off's output
+   * - full8
+     - clean clone of commit 6fd8a3a, release 1.0 and eco1 (release 1.1)
+     - GDS
+     - +3.0 ps (sign-off, both)
+     - 0
+     - +2.4 ps (sign-off, both)
+     - 0
+     - pass
+     - 6,578.2 and 6,579.0 um2
+     - ``make signoff`` ends well: SIGNOFF PASS for release 1.0 (29
+       checks) and eco1 (30 checks), every own check passes on both
+       layouts; views and release run of release 1.1 (2026-12-21-eco1)
+
+The excerpts of release 1.1 are ``signoff-eco1.txt``, ``paths-eco1.txt``,
+``lane-skew-eco1.txt`` and the picture ``eco1-area.png``, from ``make ECO=eco1
+records RECORD_NAME=eco1`` on the layout of full8, and
+``signoff-release-1.1.txt`` from the release run.
 
 Sign-off report excerpts: ``signoff-2026-12-21-full2.txt`` (route-3),
 ``signoff-2026-12-21-full3.txt`` (route-4), ``signoff-2026-12-21-full4.txt``
