@@ -94,8 +94,10 @@ byte for byte that of run full6, and every own check passed on both
 layouts. Run release-1.1, ``signoff run signoff/rfdac_eco1.toml --release``
 with its own ``--out`` on the layout of full8, gave SIGNOFF PASS with the
 release bars, 30 checks passed and nothing left out
-(``signoff-release-1.1.txt``). ``make ECO=eco1 views`` on the same layout
-wrote the views of release 1.1, and their check passed.
+(``signoff-release-1.1.txt``). ``make ECO=eco1 views``, on a build whose
+ECO layout is byte for byte that of full8 (final DEF md5 1ae5e81a), wrote
+the views of release 1.1, and their check against that layout's sign-off
+figures passed.
 Its record check held the main figures within 2% of those that run eco1
 recorded in ``runs/signoff.csv``. The goals check read
 
