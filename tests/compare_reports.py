@@ -11,23 +11,25 @@ NUMBER = re.compile(r"-?\d+(?:\.\d+)?")
 SKIPPED = re.compile(r"^(Per-lane skew|At (SS|FF)|layout |constraints |parasitics |annotation |libraries |corner |"
                      r"setup worst |hold +worst |\s+clk_dac +setup|\s+clk_rx +setup|\s+clk_cfg +setup|\s+asynchronous |"
                      r"cells \d|PASS |FAIL )")
+# the same, where the design's worst setup and hold slack must stay too
+SKIPPED_BUT_WORST = re.compile(SKIPPED.pattern.replace("setup worst |hold +worst |", ""))
 
 
-def figures(path):
+def figures(path, skipped=SKIPPED):
     lines = []
     with open(path) as handle:
         for line in handle:
             line = line.rstrip("\n")
-            if line.strip() and not SKIPPED.match(line):
+            if line.strip() and not skipped.match(line):
                 lines.append(" ".join(line.split()))
     if not lines:
         raise SystemExit(f"{path}: no figures")
     return lines
 
 
-def compare(before_path, after_path, tolerance):
-    before = figures(before_path)
-    after = figures(after_path)
+def compare(before_path, after_path, tolerance, skipped=SKIPPED):
+    before = figures(before_path, skipped)
+    after = figures(after_path, skipped)
     faults = []
     if len(before) != len(after):
         faults.append(f"{len(before)} lines against {len(after)}")
@@ -47,13 +49,15 @@ def compare(before_path, after_path, tolerance):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tolerance", type=float, default=0.5)
+    parser.add_argument("--with-worst", action="store_true", help="compare the worst setup and hold slack too")
     parser.add_argument("pairs", nargs="+", help="BEFORE AFTER ...")
     args = parser.parse_args()
     if len(args.pairs) % 2:
         raise SystemExit("reports come in pairs")
     failed = False
     for before, after in zip(args.pairs[0::2], args.pairs[1::2]):
-        count, worst, faults = compare(before, after, args.tolerance)
+        count, worst, faults = compare(before, after, args.tolerance,
+                                       SKIPPED_BUT_WORST if args.with_worst else SKIPPED)
         verdict = "FAIL" if faults else "PASS"
         print(f"{verdict} {after} against {before}: {count} lines, largest shift {worst:.1f} "
               f"(at most {args.tolerance})")
