@@ -9,12 +9,24 @@ THREADS ?= 8
 
 # ECO=NAME builds the functional ECO of that name on the released layout,
 # in build/NAME, from the released tree with the patch in eco/ applied.
+# ECO=NAME in RECOVERY_ECOS is the power recovery on the layout of the
+# functional ECO BASE_ECO, with that ECO's function and sources, and an
+# SLVT share no higher than that layout's.
 ECO ?=
+RECOVERY_ECOS = eco2
 ifeq ($(ECO),)
 BUILD ?= build/$(DESIGN_TOP)
 DESIGN_JSON = design.json
+else ifneq ($(filter $(ECO),$(RECOVERY_ECOS)),)
+BUILD = build/$(ECO)
+BASE_ECO = eco1
+BASE_BUILD = build/$(BASE_ECO)
+DESIGN_JSON = $(BASE_BUILD)/src/design.json
+SLVT_LIMIT = 19.2
 else
 BUILD = build/$(ECO)
+BASE_ECO =
+BASE_BUILD = build/$(DESIGN_TOP)
 DESIGN_JSON = $(BUILD)/src/design.json
 endif
 SYNTH_DIR = $(BUILD)/synth
@@ -211,6 +223,9 @@ define trim_round
 	  TRIM_ODB=$(TRIM_DIR)/round$(2).odb FILL_CELLS="$(FILL_CELLS)")
 	test -s $(TRIM_DIR)/round$(2).odb
 endef
+else ifneq ($(BASE_ECO),)
+TRIM_ODB = $(RESULTS)/5_route.odb
+include flow/recover.mk
 else
 TRIM_ODB = $(RESULTS)/5_route.odb
 include flow/eco.mk
@@ -277,6 +292,7 @@ include tests/verify.mk
 include flow/reports.mk
 include flow/views.mk
 include flow/records.mk
+include tests/arrivals.mk
 
 clean:
 	rm -rf $(BUILD)
@@ -288,7 +304,12 @@ FORCE:
 OWN_CHECKS = report clock-report-selftest check-scan check-scan-selftest check-xprop check-xprop-selftest \
   lane-skew-report lane-skew-selftest cell-report cell-report-selftest check-floorplan
 SIGNOFF_RUN_OUT = build/signoff/$(SIGNOFF_NAME)
-ECOS = eco1
+ECOS = eco1 eco2
+
+# An ECO keeps the reports of the layout it starts from, and the power
+# recovery keeps every register's clock arrival too.
+ECO_CHECKS = check-eco-unchanged check-eco-unchanged-selftest \
+  $(if $(BASE_ECO),check-eco-arrivals check-eco-arrivals-selftest)
 
 # Release 1.0 first, then each ECO on it, each with its own configuration.
 .PHONY: signoff signoff-layout
@@ -304,27 +325,28 @@ signoff-layout: final
 	mkdir -p $(dir $(SIGNOFF_RUN_OUT))
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN_OUT) -j $(THREADS) 2>&1 | tee $(SIGNOFF_RUN_OUT).log || status=1; \
-	for check in $(OWN_CHECKS) $(if $(ECO),check-eco-unchanged check-eco-unchanged-selftest); do \
+	for check in $(OWN_CHECKS) $(if $(ECO),$(ECO_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status
 
 # The ECO leaves the lane outputs, the forwarding chains and the clock trees
-# of the release as they were: every figure of the per-lane skew reports and
-# of the clock reports, tree and lane lines, within 0.5 ps of the release's.
-UNCHANGED_PAIRS = $(foreach corner,ss ff,build/$(DESIGN_TOP)/reports/lane_skew_$(corner).txt $(REPORT_OUT)/lane_skew_$(corner).txt) \
-  $(foreach corner,slow fast,build/$(DESIGN_TOP)/final/reports/func_$(corner).rpt $(REPORT_DIR)/func_$(corner).rpt)
+# of the layout it starts from as they were: every figure of the per-lane
+# skew reports and of the clock reports, tree and lane lines, within 0.5 ps
+# of the start's, and for the power recovery the worst slack too.
+UNCHANGED_PAIRS = $(foreach corner,ss ff,$(BASE_BUILD)/reports/lane_skew_$(corner).txt $(REPORT_OUT)/lane_skew_$(corner).txt) \
+  $(foreach corner,slow fast,$(BASE_BUILD)/final/reports/func_$(corner).rpt $(REPORT_DIR)/func_$(corner).rpt)
 
 check-eco-unchanged: report lane-skew-report
-	$(MAKE) --no-print-directory ECO= report lane-skew-report
-	python3 tests/compare_reports.py --tolerance 0.5 $(UNCHANGED_PAIRS)
+	$(MAKE) --no-print-directory ECO=$(BASE_ECO) report lane-skew-report
+	python3 tests/compare_reports.py --tolerance 0.5 $(if $(BASE_ECO),--with-worst) $(UNCHANGED_PAIRS)
 
 # must fail once one lane's clock C is 0.6 ps off in a copy of the report
 check-eco-unchanged-selftest: check-eco-unchanged
 	mkdir -p $(REPORT_OUT)/selftest
 	awk '!done && $$1 == "ie" { $$5 = sprintf("%.1f", $$5 + 0.6); done = 1 } { print }' \
 	  $(REPORT_DIR)/func_slow.rpt > $(REPORT_OUT)/selftest/func_slow_shifted.rpt
-	status=0; python3 tests/compare_reports.py --tolerance 0.5 build/$(DESIGN_TOP)/final/reports/func_slow.rpt \
+	status=0; python3 tests/compare_reports.py --tolerance 0.5 $(BASE_BUILD)/final/reports/func_slow.rpt \
 	  $(REPORT_OUT)/selftest/func_slow_shifted.rpt > $(REPORT_OUT)/selftest/unchanged.txt || status=$$?; \
 	cat $(REPORT_OUT)/selftest/unchanged.txt; \
 	test $$status -eq 1 && grep -q "^  line .* against " $(REPORT_OUT)/selftest/unchanged.txt

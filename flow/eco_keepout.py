@@ -88,7 +88,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--layers", nargs="+", default=["M4", "M5", "M6", "M7"])
-    parser.add_argument("--cones", required=True)
+    parser.add_argument("--cones", help="the cones of a functional ECO")
+    parser.add_argument("--cells", help="the cells of any other ECO, one name a line")
     parser.add_argument("--margin-um", type=float, default=10.0)
     parser.add_argument("--band-um", type=float, default=0.6)
     parser.add_argument("--clearance-um", type=float, default=0.15)
@@ -103,12 +104,19 @@ def main():
 
     # the cells that the new cones join, with a margin
     names = set()
-    for line in open(arguments.cones):
-        fields = line.rstrip("\n").split("\t")
-        if fields[0] == "cell":
-            names |= {value.split(":")[1] for value in re.findall(r"=(start:[^ ]+)", fields[3])}
-        elif fields[0] == "end":
-            names.add(fields[1])
+    if bool(arguments.cones) == bool(arguments.cells):
+        raise SystemExit("give either --cones or --cells")
+    if arguments.cells:
+        names = {line.strip() for line in open(arguments.cells) if line.strip()}
+    else:
+        for line in open(arguments.cones):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "cell":
+                names |= {value.split(":")[1] for value in re.findall(r"=(start:[^ ]+)", fields[3])}
+            elif fields[0] == "end":
+                names.add(fields[1])
+    if not names:
+        raise SystemExit("no cell to keep the clock wires clear around")
     places = read_places(arguments.def_file, names)
     if len(places) != len(names):
         raise SystemExit(f"{arguments.def_file}: {len(names) - len(places)} cells of the cones are not placed")
