@@ -15,3 +15,13 @@ simulate_netlist = $(call simulate,$(1),$(2),$(3),$(4),$(5),-nospecify $(6))
 simulate_random_start = $(call simulate,$(1),$(2),$(3),$(4),$(5),--two-state=random:$(8) --two-state-module $(7) $(6))
 
 check_simulator = command -v $(SIM_EXE) > /dev/null || { echo "not found: $(SIM_EXE)"; exit 1; }
+
+# power activity
+# The bench in two states with a C++ harness that dumps SAIF: top, file
+# list, harness, build folder, log. Most nets of the netlist are named with
+# a leading underscore, and the dump leaves those out unless told.
+build_activity_bench = timeout 600 $(SIM_EXE) verilate --cc --exe --build --timing --trace-saif --trace-underscore \
+  --timescale 1ns/1ps --prefix Vbench --top-module $(1) -f $(2) $(abspath $(3)) --Mdir $(4) -j $(SIM_THREADS) > $(5) 2>&1
+
+# a run of that build: build folder, log, time limit in seconds, plusargs
+run_activity_bench = timeout $(3) $(1)/Vbench $(4) > $(2) 2>&1
