@@ -66,6 +66,7 @@ FAST_LIBS = $(foreach vt,LVT RVT SLVT, \
   $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
   $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
   $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
+TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 CELL_LEFS = $(foreach vt,$(VT_TAGS),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACROS = fakeram_256x64 fakeram7_64x256
 MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT_LIBS)/$(macro).lib)
@@ -292,6 +293,7 @@ include tests/verify.mk
 include flow/reports.mk
 include flow/views.mk
 include flow/records.mk
+include flow/power.mk
 include tests/arrivals.mk
 
 clean:
@@ -309,7 +311,7 @@ ECOS = eco1 eco2
 # An ECO keeps the reports of the layout it starts from, and the power
 # recovery keeps every register's clock arrival too.
 ECO_CHECKS = check-eco-unchanged check-eco-unchanged-selftest \
-  $(if $(BASE_ECO),check-eco-arrivals check-eco-arrivals-selftest)
+  $(if $(BASE_ECO),check-eco-arrivals check-eco-arrivals-selftest recover-check-selftest)
 
 # Release 1.0 first, then each ECO on it, each with its own configuration.
 .PHONY: signoff signoff-layout

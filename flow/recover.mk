@@ -4,7 +4,6 @@
 BASE_RESULTS = $(CURDIR)/$(BASE_BUILD)/orfs/results/asap7/$(DESIGN_TOP)/base
 BASE_ODB = $(BASE_RESULTS)/6_final.odb
 RECOVER_DIR = $(BUILD)/recover
-TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 
 base:
 	$(MAKE) --no-print-directory ECO=$(BASE_ECO) THREADS=$(THREADS) final
@@ -132,3 +131,43 @@ recover-slack:
 recover: $(BUILD)/final/$(DESIGN_TOP).gds $(BUILD)/final/$(DESIGN_TOP).png
 
 .PHONY: recover recover-round recover-slack
+
+# The guard check must fail on a copy of the passing round's tables with one
+# changed cell's setup slack at SS 1 ps below its guard, and on one with a
+# changed cell's hold slack at FF 1 ps below its floor, each for that cell.
+RECOVER_SELFTEST_DIR = $(RECOVER_DIR)/selftest
+
+recover-check-selftest:
+	@round=; \
+	for candidate in $(RECOVER_ROUNDS); do \
+	  if grep -qx "PASS every changed cell keeps its guards" $(RECOVER_DIR)/round$$candidate/check.txt 2> /dev/null; then \
+	    round=$$candidate; break; \
+	  fi; \
+	done; \
+	test -n "$$round" || { echo "FAIL selftest: no round of the recovery passed its guards"; exit 1; }; \
+	rm -rf $(RECOVER_SELFTEST_DIR); \
+	status=0; \
+	for fault in setup hold; do \
+	  mkdir -p $(RECOVER_SELFTEST_DIR)/$$fault; \
+	  cp $(RECOVER_DIR)/round$$round/slack_* $(RECOVER_SELFTEST_DIR)/$$fault/; \
+	  cell=$$(awk -F '\t' 'NR == 2 { print $$1 }' $(RECOVER_DIR)/round$$round/changes.tsv); \
+	  if [ $$fault = setup ]; then view=func_slow; column=3; bound=$$(awk -v guard=$(SETUP_GUARD_PS) 'BEGIN { print guard - 1 }'); \
+	  else view=func_fast; column=4; bound=$$(awk -v floor=$(HOLD_FLOOR_PS) 'BEGIN { print floor - 1 }'); fi; \
+	  awk -F '\t' -v OFS='\t' -v cell="$$cell" -v column=$$column -v bound=$$bound \
+	    '$$1 == cell { $$column = bound } { print }' $(RECOVER_DIR)/round$$round/slack_$$view.tsv \
+	    > $(RECOVER_SELFTEST_DIR)/$$fault/slack_$$view.tsv; \
+	  result=0; \
+	  python3 flow/recover_check.py --views $(RECOVER_VIEWS) --before $(RECOVER_DIR)/base_slack \
+	    --after $(RECOVER_SELFTEST_DIR)/$$fault/slack --changes $(RECOVER_DIR)/round$$round/changes.tsv \
+	    --setup-guard-ps $(SETUP_GUARD_PS) --shift-guard-ps $(SHIFT_GUARD_PS) --hold-floor-ps $(HOLD_FLOOR_PS) \
+	    --worst-tolerance-ps 0.5 --violators $(RECOVER_SELFTEST_DIR)/$$fault/violators.txt \
+	    > $(RECOVER_SELFTEST_DIR)/$$fault/check.txt || result=$$?; \
+	  if [ $$result -eq 1 ] && grep -qxF "$$cell" $(RECOVER_SELFTEST_DIR)/$$fault/violators.txt; then \
+	    echo "PASS selftest: the guard check fails $$cell with its $$fault slack moved past the guard"; \
+	  else \
+	    echo "FAIL selftest: the guard check did not fail $$cell with its $$fault slack moved past the guard"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+.PHONY: recover-check-selftest
