@@ -304,7 +304,7 @@ FORCE:
 # The whole sign-off run on the final layout, then the project's own checks.
 # Every check runs, and the target fails if any of them failed.
 OWN_CHECKS = report clock-report-selftest check-scan check-scan-selftest check-xprop check-xprop-selftest \
-  lane-skew-report lane-skew-selftest cell-report cell-report-selftest check-floorplan
+  lane-skew-report lane-skew-selftest cell-report cell-report-selftest check-floorplan power-report power-report-selftest
 SIGNOFF_RUN_OUT = build/signoff/$(SIGNOFF_NAME)
 ECOS = eco1 eco2
 

@@ -24,8 +24,8 @@ comma = ,
 POWER_SCOPE = TOP/$(POWER_BENCH_TOP)/dut
 
 # a session of flow/power_report.tcl: mode, corner, libraries, folder, settings
-power_session = mkdir -p $(4) && $(5) POWER_MODE=$(1) POWER_OUT=$(4) LAYOUT_CORNERS=$(2) LAYOUT_LIBS_$(2)="$(3)" \
-  LAYOUT_ODB=$(POWER_ODB) timeout $(REPORT_TIMEOUT) $(PNR_EXE) -threads $(REPORT_THREADS) -exit flow/power_report.tcl \
+power_session = mkdir -p $(4) && POWER_MODE=$(1) POWER_OUT=$(4) LAYOUT_CORNERS=$(2) LAYOUT_LIBS_$(2)="$(3)" \
+  LAYOUT_ODB=$(POWER_ODB) $(5) timeout $(REPORT_TIMEOUT) $(PNR_EXE) -threads $(REPORT_THREADS) -exit flow/power_report.tcl \
   > $(4)/$(1).log 2>&1
 
 typical_session = $(call power_session,typical,typical,$(TYPICAL_LIBS) $(MACRO_LIBS),$(1),POWER_SCOPE=$(POWER_SCOPE) POWER_SAIF=$(2))
@@ -95,7 +95,8 @@ POWER_SELFTEST_DIR = $(POWER_DIR)/selftest
 POWER_CLOCK_NETS = CLK|clk|GCLK|clk_dac|clk_rx|clk_cfg|lane_(ie|io|qe|qo)_clk
 POWER_DROPPED_MACRO = fakeram_256x64
 
-power-report-selftest: power-report
+power-report-selftest:
+	@test -s $(POWER_DIR)/activity.saif -a -s $(POWER_TABLES)/leakage.txt || $(MAKE) --no-print-directory power-report
 	rm -rf $(POWER_SELFTEST_DIR)
 	mkdir -p $(POWER_SELFTEST_DIR)/clock $(POWER_SELFTEST_DIR)/empty
 	grep -v -E '^\s*\(($(POWER_CLOCK_NETS)) \(' $(POWER_DIR)/activity.saif > $(POWER_SELFTEST_DIR)/no_clock.saif

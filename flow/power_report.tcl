@@ -33,6 +33,23 @@ write_spef $spef
 read_spef $spef
 file delete $spef
 
+# For a bound, masters are swapped in place on the extracted wires.
+if {[info exists ::env(POWER_SWAPS)]} {
+  set channel [open $::env(POWER_SWAPS)]
+  set swapped 0
+  while {[gets $channel line] >= 0} {
+    lassign [split $line "\t"] name from to
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+      utl::error FLW 769 "$name is not a $from in [file tail $::env(LAYOUT_ODB)]"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    incr swapped
+  }
+  close $channel
+  puts $summary "masters swapped $swapped"
+}
+
 # activity of the streaming window
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 sta::redirect_string_begin

@@ -171,3 +171,50 @@ recover-check-selftest:
 	exit $$status
 
 .PHONY: recover-check-selftest
+
+# What each class of change could give and gave, on the start's layout,
+# wires and activity: every candidate of the classes swapped to its twin of
+# least power with no timing guard at all, and each class of the changes
+# made, alone.
+RECOVER_BOUND_DIR = $(RECOVER_DIR)/bound
+RECOVER_BOUNDS = vt vt,down vt,down,xp
+NO_GUARD = -1e12
+
+# swaps, folder, label
+define power_with_swaps
+	$(call power_session,typical,typical,$(TYPICAL_LIBS) $(MACRO_LIBS),$(2),LAYOUT_ODB=$(BASE_ODB) \
+	  POWER_SCOPE=$(POWER_SCOPE) POWER_SAIF=$(BASE_BUILD)/power/activity.saif POWER_SWAPS=$(1)) \
+	  || { tail -5 $(2)/typical.log; exit 1; }; \
+	grep -q "^session complete" $(2)/typical.txt || { echo "the session for $(3) did not end"; exit 1; }; \
+	base=$$(awk '/^design power/ { print $$6 }' $(BASE_BUILD)/power/sessions/typical.txt); \
+	total=$$(sed -n 's/^total_mw //p' $(BASE_BUILD)/power/power.rpt); \
+	awk -v label="$(3)" -v base=$$base -v total=$$total '/^masters swapped/ { swapped = $$3 } \
+	  /^design power/ { saving = (base - $$6) * 1e3; \
+	    printf "%-32s %6d cells, %.3f mW saved, %.2f mW in all\n", label, swapped, saving, total - saving }' \
+	  $(2)/typical.txt | tee -a $(RECOVER_BOUND_DIR)/bounds.txt
+endef
+
+power-bound:
+	@test -s $(BASE_BUILD)/power/activity.saif || $(MAKE) --no-print-directory ECO=$(BASE_ECO) power-report
+	@test -s $(RECOVER_DIR)/changes.tsv || { echo "no changes of the recovery, make ECO=$(ECO) recover first"; exit 1; }
+	rm -rf $(RECOVER_BOUND_DIR)
+	mkdir -p $(RECOVER_BOUND_DIR)/made
+	@for classes in $(RECOVER_BOUNDS); do \
+	  folder=$(RECOVER_BOUND_DIR)/$$(echo $$classes | tr , _); \
+	  mkdir -p $$folder; \
+	  python3 flow/recover_select.py --lef $(CELL_LEFS) --classes $$classes \
+	    --slack $(foreach view,$(RECOVER_VIEWS),$(view)=$(RECOVER_DIR)/base_slack_$(view).tsv) \
+	    --setup-guard-ps $(NO_GUARD) --shift-guard-ps $(NO_GUARD) --hold-floor-ps $(NO_GUARD) --hold-margin-ps 0 \
+	    --out $$folder/candidates.tsv --summary $$folder/candidates.txt > /dev/null; \
+	  awk -F '\t' -v OFS='\t' 'NR > 1 { split($$3, choices, ","); print $$1, $$2, choices[1] }' \
+	    $$folder/candidates.tsv > $$folder/swaps.tsv; \
+	  $(call power_with_swaps,$$folder/swaps.tsv,$$folder,$$classes with no guard); \
+	done
+	python3 flow/recover_classes.py --changes $(RECOVER_DIR)/changes.tsv --out $(RECOVER_BOUND_DIR)/made
+	@for kind in vt in_place routed; do \
+	  $(call power_with_swaps,$(RECOVER_BOUND_DIR)/made/$$kind.tsv,$(RECOVER_BOUND_DIR)/made/$$kind,made: $$kind); \
+	done
+	@cat $(RECOVER_DIR)/changes.tsv | tail -n +2 | cut -f 1-3 > $(RECOVER_BOUND_DIR)/made/all.tsv
+	@$(call power_with_swaps,$(RECOVER_BOUND_DIR)/made/all.tsv,$(RECOVER_BOUND_DIR)/made/all,made: all)
+
+.PHONY: power-bound

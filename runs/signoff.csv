@@ -41,3 +41,24 @@ rfdac_eco1,setup_slack_ns,0.002996
 rfdac_eco1,synth_cells,39215
 rfdac_eco1,timed_endpoints,32132
 rfdac_eco1,wire_length_um,338474
+rfdac_eco2,array_rate_gsps,2.1254
+rfdac_eco2,bench_array_samples_per_cycle,2
+rfdac_eco2,bench_clip_rate,0.1799
+rfdac_eco2,bench_latency_cycles,17
+rfdac_eco2,bench_stream_end_ns,77004.2
+rfdac_eco2,bench_stream_start_ns,75106.2
+rfdac_eco2,cell_area_um2,6558.68
+rfdac_eco2,core_area_um2,28868.9
+rfdac_eco2,die_area_um2,29628.4
+rfdac_eco2,excepted_endpoints,1744
+rfdac_eco2,exceptions,12
+rfdac_eco2,hold_slack_ns,0.002357
+rfdac_eco2,latency_spread_cycles,0
+rfdac_eco2,max_delays_ns,0.941
+rfdac_eco2,multicycles,-1
+rfdac_eco2,period_ns,0.941
+rfdac_eco2,power_mw,88.1296
+rfdac_eco2,setup_slack_ns,0.002996
+rfdac_eco2,synth_cells,39215
+rfdac_eco2,timed_endpoints,32132
+rfdac_eco2,wire_length_um,338884
