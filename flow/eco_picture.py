@@ -1,4 +1,5 @@
 import argparse
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -13,6 +14,9 @@ KEPT = "#c8c8c8"
 ADDED = "#d62728"
 REMOVED = "#1f77b4"
 MACRO = "#808080"
+THRESHOLD = "#ff7f0e"
+SMALLER = "#2ca02c"
+DRIVE = re.compile(r"^[A-Z0-9]+?(x\d+f?|xp\d+)_ASAP7_75t_")
 
 
 def main():
@@ -36,11 +40,15 @@ def main():
     start, final = logic(start), logic(final)
     added = sorted(set(final) - set(start))
     removed = sorted(set(start) - set(final))
-    if not added and not removed:
+    resized = sorted(name for name in set(final) & set(start) if final[name]["master"] != start[name]["master"])
+    drive = lambda master: DRIVE.match(master).group(1) if DRIVE.match(master) else master
+    smaller = [name for name in resized if drive(final[name]["master"]) != drive(start[name]["master"])]
+    threshold = sorted(set(resized) - set(smaller))
+    if not added and not removed and not resized:
         raise PictureError("the layouts hold the same cells")
 
     # the changed cells with a margin
-    changed = [final[name]["box"] for name in added] + [start[name]["box"] for name in removed]
+    changed = [final[name]["box"] for name in added + resized] + [start[name]["box"] for name in removed]
     margin = round(arguments.margin_um * units)
     area = (min(box[0] for box in changed) - margin, min(box[1] for box in changed) - margin,
             max(box[2] for box in changed) + margin, max(box[3] for box in changed) + margin)
@@ -48,10 +56,15 @@ def main():
     layout = db.Layout()
     layout.dbu = 1.0 / units
     top = layout.create_cell("eco")
-    layers = {key: layout.layer(number + 1, 0) for number, key in enumerate(("kept", "macro", "removed", "added"))}
+    keys = ("kept", "macro", "threshold", "smaller", "removed", "added")
+    layers = {key: layout.layer(number + 1, 0) for number, key in enumerate(keys)}
     for name, cell in final.items():
-        if name not in added:
+        if name not in added and name not in resized:
             top.shapes(layers["macro" if cell["master"] in blocks else "kept"]).insert(db.Box(*cell["box"]))
+    for name in threshold:
+        top.shapes(layers["threshold"]).insert(db.Box(*final[name]["box"]))
+    for name in smaller:
+        top.shapes(layers["smaller"]).insert(db.Box(*final[name]["box"]))
     for name in removed:
         top.shapes(layers["removed"]).insert(db.Box(*start[name]["box"]))
     for name in added:
@@ -62,7 +75,8 @@ def main():
     view.set_config("grid-visible", "false")
     view.show_layout(layout, False)
     view.clear_layers()
-    for key, fill, pattern in (("kept", KEPT, 0), ("macro", MACRO, 5), ("removed", REMOVED, 1), ("added", ADDED, 0)):
+    for key, fill, pattern in (("kept", KEPT, 0), ("macro", MACRO, 5), ("threshold", THRESHOLD, 0), ("smaller", SMALLER, 0),
+                               ("removed", REMOVED, 1), ("added", ADDED, 0)):
         node = lay.LayerPropertiesNode()
         node.source = f"{layout.get_info(layers[key]).layer}/0@1"
         node.fill_color = colour_value(fill)
@@ -80,9 +94,13 @@ def main():
 
     title = (f"rfdac, ECO {arguments.name}: {arguments.final_def} of {utc(arguments.final_def)} UTC against "
              f"{arguments.start_def}")
-    caption = (f"Area {area[0] / units:.1f}..{area[2] / units:.1f} um by {area[1] / units:.1f}..{area[3] / units:.1f} um. "
-               f"Red: {len(added)} cells added. Blue outline: {len(removed)} cells removed, where they stood. "
-               f"Grey: cells kept in place, fillers not drawn.")
+    caption = f"Area {area[0] / units:.1f}..{area[2] / units:.1f} um by {area[1] / units:.1f}..{area[3] / units:.1f} um. "
+    if added or removed:
+        caption += f"Red: {len(added)} cells added. Blue outline: {len(removed)} cells removed, where they stood. "
+    if resized:
+        caption += (f"Orange: {len(threshold)} cells at a higher threshold voltage. "
+                    f"Green: {len(smaller)} cells at a smaller drive. ")
+    caption += "Grey: cells kept as they were, fillers not drawn."
     command = ["magick", "-size", f"{width + 40}x{height + 100}", "xc:white",
                str(panel), "-geometry", "+20+50", "-composite",
                "-gravity", "NorthWest", "-font", "DejaVu-Sans", "-fill", "black", "-pointsize", "18",
@@ -90,7 +108,7 @@ def main():
                "-dither", "None", "-colors", "256", f"PNG8:{arguments.out}"]
     subprocess.run(command, check=True)
     panel.unlink()
-    print(f"{arguments.out}: {len(added)} cells added, {len(removed)} removed")
+    print(f"{arguments.out}: {len(added)} cells added, {len(removed)} removed, {len(resized)} with another master")
     return 0
 
 

@@ -24,14 +24,15 @@ MAGICK_THREAD_LIMIT=$(RECORD_THREADS) $(RECORD_PYTHON) flow/unit_picture.py --pl
   --name $(3) --work $(RECORD_WORK) --threads $(RECORD_THREADS) --out $(2)
 endef
 
-.PHONY: records record-excerpts record-picture record-signoff record-eco-picture records-selftest
+.PHONY: records record-excerpts record-picture record-signoff record-eco-picture record-power record-bounds records-selftest
 
-records: record-excerpts record-signoff $(if $(ECO),record-eco-picture,record-picture)
+records: record-excerpts record-signoff record-power $(if $(BASE_ECO),record-bounds) \
+  $(if $(ECO),record-eco-picture,record-picture)
 
-# the changed area of an ECO against the release's layout
+# the changed area of an ECO against the layout it starts from
 record-eco-picture:
 	@$(record_name_given)
-	$(RECORD_PYTHON) flow/eco_picture.py --start-def build/$(DESIGN_TOP)/final/$(DESIGN_TOP).def \
+	$(RECORD_PYTHON) flow/eco_picture.py --start-def $(BASE_BUILD)/final/$(DESIGN_TOP).def \
 	  --final-def $(FINAL_DIR)/$(DESIGN_TOP).def --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --name $(ECO) --out $(RECORD_DIR)/$(RECORD_NAME)-area.png
 
@@ -41,6 +42,20 @@ record-signoff:
 	@$(record_name_given)
 	@test -s $(SIGNOFF_RUN_OUT).log || { echo "no sign-off output in $(SIGNOFF_RUN_OUT).log"; exit 1; }
 	sed -e 's|$(realpath build)/|build/|g' -e 's|$(CURDIR)/||g' $(SIGNOFF_RUN_OUT).log > $(RECORD_DIR)/signoff-$(RECORD_NAME).txt
+
+# the power report's tables, of the start's layout too for an ECO, without
+# the notes and verdicts, and for the power recovery what each class gave
+record-power:
+	@$(record_name_given)
+	@for build in $(BASE_BUILD) $(BUILD); do \
+	  test -s $$build/power/power.rpt || { echo "no power report in $$build/power"; exit 1; }; \
+	  sed -n '1,/^leakage at SS/p; /^threshold/,/^total/p' $$build/power/power.rpt; echo; \
+	done > $(RECORD_DIR)/power-$(RECORD_NAME).txt
+
+record-bounds: record-power
+	@test -s $(RECOVER_BOUND_DIR)/bounds.txt || { echo "no bounds in $(RECOVER_BOUND_DIR), make ECO=$(ECO) power-bound"; exit 1; }
+	{ echo "classes of change on the start's layout (make ECO=$(ECO) power-bound)"; cat $(RECOVER_BOUND_DIR)/bounds.txt; } \
+	  >> $(RECORD_DIR)/power-$(RECORD_NAME).txt
 
 record-excerpts:
 	@$(record_name_given)

@@ -204,7 +204,7 @@ power-bound:
 	  mkdir -p $$folder; \
 	  python3 flow/recover_select.py --lef $(CELL_LEFS) --classes $$classes \
 	    --slack $(foreach view,$(RECOVER_VIEWS),$(view)=$(RECOVER_DIR)/base_slack_$(view).tsv) \
-	    --setup-guard-ps $(NO_GUARD) --shift-guard-ps $(NO_GUARD) --hold-floor-ps $(NO_GUARD) --hold-margin-ps 0 \
+	    --setup-guard-ps=$(NO_GUARD) --shift-guard-ps=$(NO_GUARD) --hold-floor-ps=$(NO_GUARD) --hold-margin-ps 0 \
 	    --out $$folder/candidates.tsv --summary $$folder/candidates.txt > /dev/null; \
 	  awk -F '\t' -v OFS='\t' 'NR > 1 { split($$3, choices, ","); print $$1, $$2, choices[1] }' \
 	    $$folder/candidates.tsv > $$folder/swaps.tsv; \
