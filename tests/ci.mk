@@ -60,10 +60,11 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_function -j $(THREADS)
 
-# the same checks on each ECO's patched tree
+# the same checks on each functional ECO's patched tree; a power recovery
+# keeps the function and the tree of the ECO that it starts from
 signoff-eco-function:
 	status=0; \
-	for eco in $(ECOS); do \
+	for eco in $(filter-out $(RECOVERY_ECOS),$(ECOS)); do \
 	  $(MAKE) --no-print-directory ECO=$$eco eco-source || { status=1; continue; }; \
 	  signoff run signoff/$(DESIGN_TOP)_$$eco.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_$${eco}_function \
 	    -j $(THREADS) || status=1; \
