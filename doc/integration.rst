@@ -12,6 +12,35 @@ not repeated here.
 Releases
 --------
 
+Release 1.2 is a power recovery on the layout of release 1.1: cells with
+slack to spare took a higher threshold voltage or a smaller drive in the
+place they had, and only nets clear of every clock wire were routed again.
+Its function, ports, pins, outline, clock trees, lane outputs and scan
+chains are those of release 1.1, and it takes 88.13 mW on the sign-off
+workload at TT against 88.53 mW. Its views compare with those of release
+1.1 as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.2 against release 1.1
+   * - ``rfdac.lef``
+     - the same, byte for byte
+   * - ``rfdac.gds``, ``rfdac.v``
+     - 9,602 cells with another master in the same place: 6,254 at a
+       higher threshold voltage, 3,348 at a smaller drive
+   * - ``rfdac_slow.spef``, ``rfdac_fast.spef``
+     - the pins of the changed cells, and 2,370 nets routed again
+   * - ``rfdac_slow.lib``, ``rfdac_fast.lib``
+     - rewritten from the recovery's layout. The view check holds every
+       port of each view within 2 ps of flat timing on its own layout
+   * - plain SDC per mode and corner
+     - port delays within 0.04 ps at SS and 0.16 ps at FF of release 1.1's
+   * - ``lane_skew_ss.txt``, ``lane_skew_ff.txt``
+     - every figure within 0.1 ps
+
 Release 1.1 is a functional ECO on the layout of release 1.0. Its one change
 at the ports is the underflow beat, which repeats the beat before instead of
 four zero samples (the Blueberry-RFDAC interface, section Sample stream).

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every layout run of the block, on 2026-12-21, with the figures that decided
+Every layout run of the block, on 2026-12-21 and 2026-12-22, with the figures that decided
 the next step. Slacks are the worst at SS unless stated. "Flow" figures come
 from the flow's own timer (``make report``, router extraction, propagated
 clocks); "sign-off" figures from ``signoff run``. Each record named in the
@@ -233,6 +233,68 @@ last column gives the paths and the diagnosis.
      - ``make signoff`` ends well: SIGNOFF PASS for release 1.0 (29
        checks) and eco1 (30 checks), every own check passes on both
        layouts; views and release run of release 1.1 (2026-12-21-eco1)
+
+   * - eco2-1
+     - power recovery on the layout of release 1.1, threshold voltage and
+       smaller drives in place only
+     - GDS
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not run
+     - attempt 1: 8,861 cells changed, every guard kept; ``--only
+       frozen,routing,power``: power_mw 88.196 (2026-12-22-eco2)
+   * - eco2-2
+     - all three classes, every net whose pins moved routed again
+       (``CLOCK_BAND_UM=0``)
+     - guard check
+     - +3.65 ps (router)
+     - 0
+     - +2.93 ps (router)
+     - 0
+     - not run
+     - n/a
+     - attempt 2: clock arrivals moved, worst hold at FF 8.91 to 5.59 ps
+       and scan shift's worst setup by 2.8 ps; the guards failed in three
+       rounds, no layout (2026-12-22-eco2)
+   * - eco2
+     - attempt 3 of commit b756c65, ECO=eco2
+     - GDS
+     - +3.0 ps (sign-off)
+     - 0
+     - +2.4 ps (sign-off)
+     - 0
+     - lost
+     - 6,558.7 um2
+     - ``signoff run signoff/rfdac_eco2.toml --record``: the figures in
+       ``signoff.csv``; power_mw 88.13 against the goal of 86.9; its drc
+       found no GDS, which an own-check run at another thread count had
+       rewritten meanwhile, so the run counts only for the record
+   * - full9
+     - clean clone of commit b756c65, release 1.0, eco1 and eco2 (release
+       1.2)
+     - GDS
+     - +3.0 ps (sign-off, all three)
+     - 0
+     - +2.4 ps (sign-off, all three)
+     - 0
+     - pass
+     - 6,578.2, 6,579.0 and 6,558.7 um2
+     - ``make signoff`` ends well in 73 min: SIGNOFF PASS for release 1.0
+       (29 checks) and eco1 (30 checks), SIGNOFF OPEN for eco2 (29 checks
+       passed, the power goal open at 88.13 mW), every own check passes on
+       all three layouts; the three final DEFs equal those of the working
+       build byte for byte. The release run (release-1.2) on that build
+       gives SIGNOFF FAIL on the power goal alone, 29 checks passed
+       (2026-12-22-eco2)
+
+The excerpts of release 1.2 are ``signoff-eco2.txt``, ``paths-eco2.txt``,
+``lane-skew-eco2.txt``, the picture ``eco2-area.png`` and ``power-eco2.txt``
+(the power reports of releases 1.1 and 1.2), from ``make ECO=eco2 records
+RECORD_NAME=eco2`` on the layout of full9, and ``signoff-release-1.2.txt``
+from the release run.
 
 The excerpts of release 1.1 are ``signoff-eco1.txt``, ``paths-eco1.txt``,
 ``lane-skew-eco1.txt`` and the picture ``eco1-area.png``, from ``make ECO=eco1
