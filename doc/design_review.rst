@@ -155,3 +155,118 @@ beat. The faults were in the specification's text.
      - test=underflow_edges (first live beat after rst_dac_n, an unmute or
        a table write, and after rst_cfg_n), which expects the idle code and
        the count
+
+Compact derivative review
+-------------------------
+
+The plan's section on the compact derivative (plan, Compact derivative) was
+reviewed before its layout work, as the plan was, against the specification
+and that section alone. The review worked the outline, bands, SRAM places,
+channels, pins, clock trunk, supply grid and lane window through concrete
+cases. The section as reviewed had the two middle cell-error SRAMs 8.65 um
+apart, 18.59 um channels between each pair's pin edges, lane regions over
+the whole north strip and the spine under it. Runs fp1 to fp2b of the
+derivative's floorplan record (runs, Compact derivative floorplans) cover
+the layout items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Two cell-error pin edges, each with at least 518 M4 pins, faced one
+       18.59 um channel, 9.3 um for each edge, less than the 11.6 um beside
+       a cell-error SRAM for which the standard bands were rejected. The
+       floorplan check counted the whole channel for each SRAM.
+     - serious
+     - The middle cell-error SRAMs stand one x step apart at the centre,
+       which widens each channel to 22.48 um (11.24 um an edge). The check
+       halves room that two pin edges share and wants 11 um an edge.
+     - run fp1 (3 overflowing gcell edges at the Q channel's mouth), run
+       fp2b (no overflow, no routing violation); the floorplan check
+   * - C2
+     - The occupancy figures left out the error adders that spill from
+       their channels and counted the RX columns as free, and the placer
+       found the free area 73.4% full, above its 0.60 target.
+     - moderate
+     - The lane regions take only the top 16 rows, which frees about
+       770 um2 of the north strip for the error adders, and the plan gives
+       the placer's own figure.
+     - run fp2b (65.9% of the free area at placement, placed setup slack
+       at SS within 5% of the period); sign-off slack at SS and FF
+   * - C3
+     - Error adders pushed into the middle band pull read data down and send
+       sums back up across the cell-error band to the lane registers, with
+       no stage to add.
+     - moderate
+     - The north strip rows under the lane regions are open to the error
+       adders, above their channels.
+     - sign-off slack at SS; placed timing of runs fp1 to fp2b
+   * - C4
+     - Halos cut rows into strips of 4.3 to 4.8 um in the centre channel
+       and the RX columns, which the supply straps might miss, and the
+       moved SRAMs need straps over their supply pins.
+     - moderate
+     - None in the grid. The flow's grid check after placement and
+       sign-off's grid check find a rail or SRAM pin off its net.
+     - the flow's supply check at placement; sign-off grid and ir
+   * - C5
+     - The static drop was not worked out again for the same power in 79%
+       of the area with 11% fewer M9 straps.
+     - moderate
+     - None in the plan; sign-off's static drop check judges the
+       derivative against the 2% limit.
+     - sign-off ir on every compact run
+   * - C6
+     - The RX crossing has few repeater sites in the cell-error band, and
+       clk_rx insertion and the rank-to-rank paths over 185 um were not
+       derived.
+     - moderate
+     - None in the floorplan: the repairs place repeaters in the middle
+       band and the north strip. The plan says M6 and M7.
+     - sign-off slack on clk_rx at SS and FF, clocks, electrical
+   * - C7
+     - All s_axis pins lie over the I pair, so the Q half of every sample
+       travels about 100 um to the Q predistorters, and the register port
+       over the Q pair writes the I-side SRAMs, with no stage to add.
+     - moderate
+     - None in the floorplan; the plan states the distance.
+     - placed setup slack at SS of runs fp1 to fp2b; sign-off slack at SS
+   * - C8
+     - The clk_dac trunk was not drawn: its rows in the cell-error band
+       and the spine's place beside the Q-even chain inverter.
+     - moderate
+     - The trunk has buffers in the droop band's centre channel and the
+       middle band, and the spine stands in the north strip under the lane
+       regions; the tree builder clocks the rest.
+     - the clock report (clk_dac insertion and skew at SS and FF); sign-off
+       clocks
+   * - C9
+     - Hold buffers at the SRAM inputs were sized as in the standard block
+       while the SRAMs' clock arrivals change.
+     - moderate
+     - None; hold repair at both corners places them, and the keep-outs
+       only keep global placement out.
+     - sign-off hold slack at FF
+   * - C10
+     - The lane window was assumed unchanged with new neighbours: the I-even
+       chain inverter beside the west RX column and the inner lanes no
+       longer mirror images.
+     - moderate
+     - None in the floorplan; the trim sizes each chain from its window
+       slack at SS and FF.
+     - the per-lane skew report at SS and FF; sign-off slack on the lane
+       ports
+   * - C11
+     - Number slips: the north strip's first row lies at 111.51 um inside
+       the halo, the centre channel's edges overlapped SRAMs, the middle
+       band's edges were not row edges, and the die's width and height
+       were given in the wrong order.
+     - minor
+     - The plan gives rows and edges as built.
+     - none (text)

@@ -386,3 +386,153 @@ macros take 9,033.4 um2. The outline is frozen with the RTL at 217.728 by
 136.080 um (die) and 215.568 by 133.920 um (core). A later change to the RTL
 needs a reason from a report, a review or a failing test, and is recorded in
 the runs.
+
+Compact derivative
+------------------
+
+The compact derivative is the same block for a smaller slot: the function of
+release 1.1 (the frozen RTL with the first functional ECO), synthesized
+afresh, in a die of at most 23,700 um2, four fifths of release 1.0's
+29,628 um2. It keeps the 1.6:1 outline with the long side north, the pin
+edges and pin order, and every other target of the specification. It is
+built by ``make VARIANT=compact`` into its own folder, and every floorplan,
+pin, clock and check script takes its figures from the variant's settings.
+
+Outline
+~~~~~~~
+
+The height stays a multiple of 2.16 um, so the largest outline within the
+area is 193.536 um wide and 120.960 um tall (die, 23,410 um2, 79.0% of
+release 1.0), with a core of 191.376 by 118.800 um (22,735 um2). The next
+step, 123.12 um tall, would give 24,254 um2. The synthesized cells
+(5,497 um2) and the eight SRAMs (9,033 um2) fill 63.9% of the core, against
+50% in the standard block.
+
+The standard bands do not fit this height. The droop and cell-error SRAMs
+are 42.0 and 46.8 um tall, so with the 10.8 um south strip and the 8.64 um
+north strip only 10.6 um would be left for the two encoders, which hold
+2,250 um2 of cells. A lane column shrinks to 44.84 um, which leaves 11.6 um
+beside a 33.25 um cell-error SRAM. The derivative therefore puts the SRAMs
+on the edges of the logic instead of across it.
+
+Bands and columns
+~~~~~~~~~~~~~~~~~
+
+Rows start 0.27 um apart from y = 1.08 um, and every SRAM keeps the
+standard 2 um halo free of rows.
+
+================  =====================  ====================================================
+Region            Extent (um)            Content
+================  =====================  ====================================================
+west RX column    x 1.08 to 7.08         first RX rank, under the rx_in pins; 4.26 um of rows
+                                         beside the SRAMs
+east RX column    x 186.456 to 192.456   second RX rank, under the rx_out pins; 4.28 to 4.39
+                                         um of rows beside the SRAMs
+droop band        y 2.16 to 44.16        four droop SRAMs on the south edge; between each
+                                         pair its predistorters, the encoder's first stages,
+                                         the s_axis register, alignment and the register port
+middle band       rows 46.17 to 60.48    encoders, table access, error adders
+cell-error band   y 62.64 to 109.44      four cell-error SRAMs; error adders in the channel
+                                         between each pair's pin edges
+north strip       rows 111.51 to 119.88  lane output regions (top 16 rows, four lane columns
+                                         of 44.84 um); below them the clk_dac spine and error
+                                         adders
+centre channel    x 92.32 to 101.088     droop band only: clk_dac trunk buffers
+================  =====================  ====================================================
+
+Each lane pair faces its pin edges across its own logic. The I-even SRAMs
+stand against the west RX column and the Q-odd SRAMs against the east one;
+the I-odd and Q-even SRAMs stand against the centre of the die. The kit's
+SRAMs have their pins on the west edge (M4), so I-even and Q-even are
+placed MY and I-odd and Q-odd R0:
+
+==========  ================  ==========  =========  ===========  ========
+Lane        SRAM              x (um)      y (um)     Orientation  Pins
+==========  ================  ==========  =========  ===========  ========
+I-even      droop             7.344       2.160      MY           east
+I-odd       droop             75.600      2.160      R0           west
+Q-even      droop             101.088     2.160      MY           east
+Q-odd       droop             169.344     2.160      R0           west
+I-even      cell-error        7.344       62.640     MY           east
+I-odd       cell-error        63.072      62.640     R0           west
+Q-even      cell-error        97.200      62.640     MY           east
+Q-odd       cell-error        152.928     62.640     R0           west
+==========  ================  ==========  =========  ===========  ========
+
+Origins lie on the 0.432 um step in x and the 2.16 um step in y of the
+standard block. The droop SRAMs of a pair leave 51.5 um between their pin
+edges. The middle cell-error SRAMs stand one x step apart (0.878 um),
+because their 33.25 um width is off the step and abutting them left a
+14 nm gap between their obstructions. Each pair's cell-error channel is
+then 22.48 um between the pin edges, 11.24 um for each of the two edges
+that face it. Each pin edge has a soft keep-out for hold buffers, 1.08 um
+beside a droop SRAM and 3.24 um beside a cell-error SRAM, sized as in the
+standard block from five buffers an input pin.
+
+The placer takes the free area outside the lane and RX regions. By the
+placed area of release 1.0, the units need about 1,880 um2 for the
+predistorters, 2,250 um2 for the encoders, 1,320 um2 for the error adders
+and 450 um2 for table access and the south logic. At placement the cells
+fill 65.9% of that free area, so the placer raises its target density from
+the standard 0.60 to 0.66 and spreads the error adders into the middle band
+and the north strip rows under the lane regions.
+
+Pins
+~~~~
+
+The north and RX pins keep their standard rules: lane pins 0.384 um apart
+centred on the lane columns (centres at 29.50, 74.34, 119.19 and
+164.03 um), and rx_in and rx_out in bit order on M6 over the core's height.
+The droop SRAMs stand on the south edge, so the south pins lie over the
+logic between each pair, 4 um clear of the SRAMs:
+
+=================  ======  ======================  ==============
+Group              Pins    x (um)                  Pitch (um)
+=================  ======  ======================  ==============
+s_axis, rst_dac_n  66      28.06 to 71.60          0.66
+clk_dac            1       96.768                  \-
+register port      86      121.81 to 143.54        0.25
+scan               33      145.54 to 165.34        0.60
+=================  ======  ======================  ==============
+
+The Q half of each sample crosses from the s_axis register over the middle
+band to the Q predistorters, about 100 um, within its stage.
+
+Clock trunk, power, RX and lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clk_dac trunk climbs from the pin through buffers in the centre channel
+of the droop band (y 3.0 um) and in the middle band (y 52.0 um) to the spine
+buffer in the north strip (y 111.78 um), crossing the cell-error band
+between its middle SRAMs without a buffer. The spine feeds each lane's leaf
+buffer, 12 rows below the core's top edge at the lane centre, as in the
+standard block; the clock tree builder clocks every other register and the
+SRAMs from the pin.
+
+The supply grid is the standard block's, with the same layers, widths and
+pitches, and M9 straps as supply pins; sign-off's grid and static drop
+checks judge it on the derivative. The RX bus crosses on M6 and M7, over the
+SRAMs, as in the standard block.
+
+The lane window budget of the standard block holds, because each lane's
+output cells, leaf buffer and forwarding chain keep their places relative
+to the lane's pins: port buffers in the top row, flops in the six rows
+under them, scan taps in the three rows below those, the leaf 12 rows below
+the core's top edge, and the chain's inverter 22 um west of the lane
+centre. The outer lanes' leaves are 67 um from the spine and the inner ones
+22 um, against 77 and 26 um in the standard block. The forwarding chains are
+trimmed per lane on the routed block from their window slack at SS and FF,
+as in the standard flow, and the per-lane skew report gives the result.
+
+Floorplan targets
+~~~~~~~~~~~~~~~~~
+
+The floorplan check holds the derivative to these targets: 58 to 70% of the
+core filled by cells and macros at placement; each SRAM against its anchor
+(RX column or centre line) within 1 um and in its band within 2.16 um, with
+11 um or more of room for its pin edge, room shared by two facing pin edges
+counting half; pin edges towards that room; rows clear of the halos and a
+keep-out along every pin edge; pin edges and order as in the standard
+block, with the south groups in order about clk_dac at the centre; signals
+on M1 to M7 and supply pins on M9; every flip-flop outside the reset
+synchronizers on a scan chain with scan_en at its SE pin.
