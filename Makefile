@@ -14,7 +14,21 @@ THREADS ?= 8
 # SLVT share no higher than that layout's.
 ECO ?=
 RECOVERY_ECOS = eco2
-ifeq ($(ECO),)
+#
+# VARIANT=NAME builds a derivative of the block in build/NAME, with the
+# floorplan settings of that name in flow/variant.tcl and the function of
+# the functional ECO VARIANT_FUNCTION, synthesized afresh from its tree.
+VARIANT ?=
+VARIANTS = compact
+VARIANT_FUNCTION = eco1
+export RFDAC_VARIANT = $(VARIANT)
+ifneq ($(VARIANT),)
+ifneq ($(ECO),)
+$(error VARIANT and ECO cannot be given together)
+endif
+BUILD = build/$(VARIANT)
+DESIGN_JSON = $(BUILD)/src/design.json
+else ifeq ($(ECO),)
 BUILD ?= build/$(DESIGN_TOP)
 DESIGN_JSON = design.json
 else ifneq ($(filter $(ECO),$(RECOVERY_ECOS)),)
@@ -121,12 +135,18 @@ export SCAN_CHAIN_FILE = $(CURDIR)/build/$(DESIGN_TOP)/scan_chains.tsv
 endif
 
 ifeq ($(ECO),)
+ifneq ($(VARIANT),)
+SOURCE_PATCH = eco/$(VARIANT_FUNCTION).patch
+SOURCE_FUNCTION = $(VARIANT_FUNCTION)
+include flow/source.mk
+endif
+
 FLOORPLAN_ODB = $(RESULTS)/2_floorplan.odb
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILES) flow/config.mk flow/outline.tcl flow/columns.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILES) flow/config.mk flow/outline.tcl flow/variant.tcl flow/columns.tcl \
   flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl tools/tools.mk
 
 $(STAMPS)/floorplan.sha: FORCE $(SYNTH_NETLIST)
-	$(call input_hash,$(FLOORPLAN_INPUTS),$(ORFS) $(TOOL_VERSIONS))
+	$(call input_hash,$(FLOORPLAN_INPUTS),$(ORFS) $(TOOL_VERSIONS) $(VARIANT))
 
 $(FLOORPLAN_ODB): $(STAMPS)/floorplan.sha $(SYNTH_NETLIST)
 	mkdir -p $(RESULTS)
@@ -139,7 +159,7 @@ $(FLOORPLAN_ODB): $(STAMPS)/floorplan.sha $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
 
 PLACED_ODB = $(RESULTS)/3_place.odb
-PLACE_INPUTS = $(FLOORPLAN_ODB) flow/config.mk flow/place.tcl flow/global_place_post.tcl flow/lanes.tcl \
+PLACE_INPUTS = $(FLOORPLAN_ODB) flow/config.mk flow/place.tcl flow/global_place_post.tcl flow/port_buffers.tcl flow/lanes.tcl \
   flow/lane_outputs.tcl flow/scan_stitch.tcl tools/tools.mk
 
 $(STAMPS)/place.sha: FORCE $(FLOORPLAN_ODB)
@@ -156,7 +176,7 @@ place: $(PLACED_ODB) $(BUILD)/placed.png
 # clock trees and timing repair at both corners
 CTS_ODB = $(RESULTS)/4_cts.odb
 CTS_DEF = $(BUILD)/cts/$(DESIGN_TOP).def
-CTS_INPUTS = $(PLACED_ODB) $(SDC_FILES) flow/config.mk flow/clock_prepare.tcl flow/clock_finish.tcl \
+CTS_INPUTS = $(PLACED_ODB) $(SDC_FILES) flow/config.mk flow/variant.tcl flow/clock_prepare.tcl flow/clock_finish.tcl \
   flow/flow_exceptions.tcl flow/lanes.tcl flow/forwarding.tcl tools/tools.mk
 
 $(STAMPS)/cts.sha: FORCE $(PLACED_ODB)
@@ -169,8 +189,15 @@ $(CTS_ODB): $(STAMPS)/cts.sha $(PLACED_ODB)
 
 cts: $(CTS_ODB)
 
-# Global routing is judged before detailed routing starts: the step fails
-# on overflow, and flow/route_gate.tcl stops the run where timing is far off.
+# Global routing is judged before detailed routing starts: the run stops on
+# any overflow left in the router's final congestion report, and
+# flow/route_gate.tcl stops it where timing is far off.
+define overflow_gate
+	@awk '/Final congestion report/ { final = 1 } final && $$1 == "Total" { total = $$NF; found = 1; exit } \
+	  END { if (!found) { print "no final congestion report in $(1)"; exit 1 } \
+	    if (total != 0) { print "global route leaves " total " overflowing gcell edges, see $(1)"; exit 1 } \
+	    print "global route: no overflow" }' $(1)
+endef
 ROUTE_ODB = $(RESULTS)/5_routed.odb
 ROUTE_DEF = $(BUILD)/route/$(DESIGN_TOP).def
 ROUTE_INPUTS = $(CTS_ODB) flow/config.mk flow/route_gate.tcl tools/tools.mk
@@ -181,6 +208,7 @@ $(STAMPS)/route.sha: FORCE $(CTS_ODB)
 $(ROUTE_ODB): $(STAMPS)/route.sha $(CTS_ODB)
 	rm -f $(RESULTS)/[5-6]_* $(ROUTE_DEF)
 	$(ORFS) do-5_1_grt
+	$(call overflow_gate,$(LOGS)/5_1_grt.log)
 	$(call run_layout_script,flow/route_gate.tcl,$(RESULTS)/5_1_grt.odb,$(REPORTS)/5_route_gate.rpt)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mv $(RESULTS)/5_route.odb $@
@@ -308,12 +336,13 @@ OWN_CHECKS = report clock-report-selftest check-scan check-scan-selftest check-x
 SIGNOFF_RUN_OUT = build/signoff/$(SIGNOFF_NAME)
 ECOS = eco1 eco2
 
-# An ECO keeps the reports of the layout it starts from, and the power
-# recovery keeps every register's clock arrival too.
-ECO_CHECKS = check-eco-unchanged check-eco-unchanged-selftest \
-  $(if $(BASE_ECO),check-eco-arrivals check-eco-arrivals-selftest recover-check-selftest)
+# An ECO keeps the reports and every register's clock arrival of the layout
+# it starts from.
+ECO_CHECKS = check-eco-unchanged check-eco-unchanged-selftest check-eco-arrivals check-eco-arrivals-selftest \
+  $(if $(BASE_ECO),recover-check-selftest)
 
-# Release 1.0 first, then each ECO on it, each with its own configuration.
+# Release 1.0 first, then each ECO on it and each variant, each with its own
+# configuration.
 .PHONY: signoff signoff-layout
 signoff:
 	status=0; \
@@ -321,14 +350,24 @@ signoff:
 	for eco in $(ECOS); do \
 	  $(MAKE) --no-print-directory ECO=$$eco signoff-layout || status=1; \
 	done; \
+	for variant in $(VARIANTS); do \
+	  $(MAKE) --no-print-directory VARIANT=$$variant signoff-layout || status=1; \
+	done; \
 	exit $$status
 
+# An own check that fails counts as a listed miss only where tb/pending has
+# the row own:NAME:CHECK for this layout's configuration.
 signoff-layout: final
 	mkdir -p $(dir $(SIGNOFF_RUN_OUT))
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN_OUT) -j $(THREADS) 2>&1 | tee $(SIGNOFF_RUN_OUT).log || status=1; \
 	for check in $(OWN_CHECKS) $(if $(ECO),$(ECO_CHECKS)); do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check && continue; \
+	  if grep -q "^own:$(SIGNOFF_NAME):$$check[[:space:]]" tb/pending; then \
+	    echo "own check failed: $$check, a listed miss of $(SIGNOFF_NAME) in tb/pending"; \
+	  else \
+	    echo "own check failed: $$check"; status=1; \
+	  fi; \
 	done; \
 	exit $$status
 

@@ -44,6 +44,10 @@ foreach file [concat $::env(CHECK_LEFS) $::env(CHECK_DEF) $::env(FLOW_CONFIG)] {
   }
 }
 
+# the variant's floorplan targets
+source [file join [file dirname [info script]] variant.tcl]
+puts "variant $::variant"
+
 # flow settings
 set settings [dict create]
 set channel [open $::env(FLOW_CONFIG)]
@@ -113,9 +117,10 @@ foreach inst [$block getInsts] {
 }
 set core_size [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_size}]
-verdict utilization [expr {$utilization >= 45.0 && $utilization <= 60.0}] \
-  [format "%.1f%% of %.1f um2 (cells %.1f um2, macros %.1f um2), 45 to 60%% wanted" \
-    $utilization $core_size $cell_area $macro_area]
+lassign $::utilization_range low high
+verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
+  [format "%.1f%% of %.1f um2 (cells %.1f um2, macros %.1f um2), %.0f to %.0f%% wanted" \
+    $utilization $core_size $cell_area $macro_area $low $high]
 
 # columns
 set rx_width 6.0
@@ -173,6 +178,47 @@ proc pin_edge {inst} {
   return none
 }
 
+# compact plan: the line a lane's SRAMs stand against, and on which side of them
+set north_strip 8.64
+proc anchor_line {lane master} {
+  lassign [dict get $::sram_anchors $lane] anchor
+  set centre [expr {$::die_x1 / 2.0}]
+  set channel [dict get $::centre_channel $master]
+  switch -- $anchor {
+    west_rx { return [list [expr {$::core_x0 + $::rx_width}] west] }
+    centre_west { return [list [expr {$centre - $channel / 2.0}] east] }
+    centre_east { return [list [expr {$centre + $channel / 2.0}] west] }
+    east_rx { return [list [expr {$::core_x1 - $::rx_width}] east] }
+  }
+  error "unknown SRAM anchor $anchor"
+}
+
+# Free width beside a macro on one side, up to the next macro level with it
+# or the RX column, halved where that macro's pins face the same gap.
+proc room_beside {inst side} {
+  lassign [box_of $inst] x0 y0 x1 y1
+  set limit [expr {$side eq "east" ? $::core_x1 - $::rx_width : $::core_x0 + $::rx_width}]
+  set facing "NULL"
+  foreach other $::macros {
+    lassign [box_of $other] ox0 oy0 ox1 oy1
+    if {$other eq $inst || $oy1 <= $y0 || $oy0 >= $y1} {
+      continue
+    }
+    if {$side eq "east" && $ox0 >= $x1 && $ox0 < $limit} {
+      set limit $ox0
+      set facing $other
+    } elseif {$side eq "west" && $ox1 <= $x0 && $ox1 > $limit} {
+      set limit $ox1
+      set facing $other
+    }
+  }
+  set room [expr {$side eq "east" ? $limit - $x1 : $x0 - $limit}]
+  if {$facing ne "NULL" && [pin_edge $facing] eq ($side eq "east" ? "west" : "east")} {
+    set room [expr {$room / 2.0}]
+  }
+  return $room
+}
+
 set halo_x [dict get $settings MACRO_ROWS_HALO_X]
 set halo_y [dict get $settings MACRO_ROWS_HALO_Y]
 set side_faults {}
@@ -198,14 +244,31 @@ foreach lane $lanes {
     set name [$inst getName]
     incr placed_srams
     lassign [box_of $inst] x0 y0 x1 y1
-    set west_gap [expr {$x0 - $column_x0}]
-    set east_gap [expr {$column_x1 - $x1}]
-    set channel [expr {max($west_gap, $east_gap)}]
-    if {min($west_gap, $east_gap) < -0.001 || min($west_gap, $east_gap) > 1.0 || $channel < 14.0} {
-      lappend side_faults [format "%s %.2f um from the west side and %.2f um from the east side of column %s" \
-        $name $west_gap $east_gap $lane]
+    if {$::sram_plan eq "columns"} {
+      set west_gap [expr {$x0 - $column_x0}]
+      set east_gap [expr {$column_x1 - $x1}]
+      set channel [expr {max($west_gap, $east_gap)}]
+      if {min($west_gap, $east_gap) < -0.001 || min($west_gap, $east_gap) > 1.0 || $channel < 14.0} {
+        lappend side_faults [format "%s %.2f um from the west side and %.2f um from the east side of column %s" \
+          $name $west_gap $east_gap $lane]
+      }
+      set logic [expr {$west_gap > $east_gap ? "west" : "east"}]
+    } else {
+      # against its anchor line, in its band, with the logic on the far side
+      lassign [anchor_line $lane $master] line back
+      set gap [expr {$back eq "west" ? $x0 - $line : $line - $x1}]
+      set logic [expr {$back eq "west" ? "east" : "west"}]
+      set room [room_beside $inst $logic]
+      if {$master eq "fakeram_256x64"} {
+        set band_gap [expr {$y0 - $core_y0}]
+      } else {
+        set band_gap [expr {$core_y1 - $north_strip - $y1}]
+      }
+      if {$gap < -0.001 || $gap > 1.0 || $band_gap < -0.001 || $band_gap > 2.16 || $room < $::pin_edge_room} {
+        lappend side_faults [format "%s %.2f um from its %s anchor, %.2f um from its band's edge, %.2f um of room to the %s" \
+          $name $gap $back $band_gap $room $logic]
+      }
     }
-    set logic [expr {$west_gap > $east_gap ? "west" : "east"}]
     set edge [pin_edge $inst]
     if {$edge ne $logic} {
       lappend orient_faults "$name [$inst getOrient] has its pins $edge, its logic lies $logic"
@@ -239,9 +302,15 @@ foreach lane $lanes {
   }
   incr index
 }
-verdict "sram columns" [expr {$placed_srams == 8 && [llength $side_faults] == 0}] \
-  [expr {[llength $side_faults] ? [some $side_faults] : \
-    [format "8 SRAMs, each against one side of its %.2f um lane column with 14 um or more beside it" $lane_width]}]
+if {$::sram_plan eq "columns"} {
+  verdict "sram columns" [expr {$placed_srams == 8 && [llength $side_faults] == 0}] \
+    [expr {[llength $side_faults] ? [some $side_faults] : \
+      [format "8 SRAMs, each against one side of its %.2f um lane column with 14 um or more beside it" $lane_width]}]
+} else {
+  verdict "sram anchors" [expr {$placed_srams == 8 && [llength $side_faults] == 0}] \
+    [expr {[llength $side_faults] ? [some $side_faults] : \
+      "8 SRAMs, each against its anchor in its band, with $::pin_edge_room um or more of room for its pin edge"}]
+}
 verdict "macro orientation" [expr {$placed_srams == 8 && [llength $orient_faults] == 0}] \
   [expr {[llength $orient_faults] ? [some $orient_faults] : "every SRAM has its pin edge towards its lane's logic"}]
 verdict halos [expr {$placed_srams == 8 && $halo_x > 0 && $halo_y > 0 && [llength $halo_faults] == 0}] \

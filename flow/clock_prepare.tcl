@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] lanes.tcl]
 source [file join [file dirname [info script]] forwarding.tcl]
+source [file join [file dirname [info script]] variant.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -45,20 +46,25 @@ set source [[$block findBTerm clk_dac] getNet]
 set pin_box [[lindex [[$block findBTerm clk_dac] getBPins] 0] getBBox]
 set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 
-# trunk from the clk_dac pin north to the spine, a buffer every 40 um
+# trunk from the clk_dac pin north to the spine, a buffer every 40 um or
+# in the variant's rows
 set trunk_step 40.0
-set spine_y [expr {$strip_y - 2.7}]
-set trunk_y 3.0
+set spine_y [expr {$strip_y + $::spine_offset}]
+set trunk_rows $::trunk_rows
+if {[llength $trunk_rows] == 0} {
+  for {set trunk_y 3.0} {$trunk_y + $trunk_step / 2 < $spine_y} {set trunk_y [expr {$trunk_y + $trunk_step}]} {
+    lappend trunk_rows $trunk_y
+  }
+}
 set index 0
 set previous $source
-while {$trunk_y + $trunk_step / 2 < $spine_y} {
+foreach trunk_y $trunk_rows {
   set inst [clock_cell clock_trunk_$index BUFx12f_ASAP7_75t_SL $trunk_x $trunk_y]
   [$inst findITerm A] connect $previous
   set previous [clock_net clock_trunk_${index}_net]
   [$inst findITerm Y] connect $previous
   lappend kept_cells [$inst getName]
   lappend clock_nets [$previous getName]
-  set trunk_y [expr {$trunk_y + $trunk_step}]
   incr index
 }
 

@@ -6,30 +6,9 @@ RELEASE_BUILD = build/$(DESIGN_TOP)
 RELEASE_RESULTS = $(CURDIR)/$(RELEASE_BUILD)/orfs/results/asap7/$(DESIGN_TOP)/base
 RELEASE_ODB = $(RELEASE_RESULTS)/6_final.odb
 RELEASE_SYNTH = $(RELEASE_BUILD)/synth/$(DESIGN_TOP).v
-ECO_SOURCE = $(BUILD)/src
-ECO_PATCH = eco/$(ECO).patch
-RELEASED_TREE = rtl tb model tests/cases design.json
-
-# the released tree with the change, and its test cases made again by the
-# patched model
-SOURCE_INPUTS = $(ECO_PATCH) $(shell find $(RELEASED_TREE) -type f | sort) flow/eco_source.py
-
-$(STAMPS)/source.sha: FORCE
-	$(call input_hash,$(SOURCE_INPUTS),$(ECO))
-
-$(ECO_SOURCE)/design.json: $(STAMPS)/source.sha
-	test -s $(ECO_PATCH) || { echo "no patch $(ECO_PATCH)"; exit 1; }
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/tests
-	cp -r rtl tb model design.json $(ECO_SOURCE)/
-	cp -r tests/cases $(ECO_SOURCE)/tests/
-	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
-	python3 $(ECO_SOURCE)/model/make_cases.py > $(ECO_SOURCE)/cases.log
-	python3 flow/eco_source.py $(ECO_SOURCE)
-
-eco-source: $(ECO_SOURCE)/design.json
-
-$(STAMPS)/synth.sha: $(ECO_SOURCE)/design.json
+SOURCE_PATCH = eco/$(ECO).patch
+SOURCE_FUNCTION = $(ECO)
+include flow/source.mk
 
 # the release, built from its own tree in a make of its own
 release:

@@ -1,14 +1,6 @@
 source [file join [file dirname [info script]] columns.tcl]
 set db [ord::get_db]
 
-proc snap_up {value grid} {
-  return [expr {ceil($value / $grid - 1e-9) * $grid}]
-}
-
-proc snap_down {value grid} {
-  return [expr {floor($value / $grid + 1e-9) * $grid}]
-}
-
 proc microns {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -68,16 +60,10 @@ proc confine {name instances box} {
   puts [format "region %s: %d instances in {%.2f %.2f %.2f %.2f}" $name [llength $instances] {*}$box]
 }
 
-# Macro origins lie on a 0.432 um step in x (sites and M5 tracks) and a
-# 2.16 um step in y (rows and the M4 tracks of the SRAM pins).
-set x_step 0.432
-set y_step 2.16
-
-# The first and third lanes put their SRAMs against the east side of the column
-# with pins facing west, the others against the west side facing east. Each lane
-# keeps one channel of 18 um or more beside its SRAMs, the RX columns join the
-# outer lanes' channels, and SRAMs of neighbouring lanes abut.
-set sides {east west east west}
+# The variant's settings place each SRAM (sram_site in columns.tcl). In the
+# standard block each lane keeps one channel of 18 um or more beside its
+# SRAMs, the RX columns join the outer lanes' channels, and SRAMs of
+# neighbouring lanes abut.
 
 # Hold buffers for the SRAM inputs (about five an input) need room along the
 # pin edge. A soft blockage keeps global placement out of that strip, and
@@ -92,34 +78,26 @@ set buffer_area [expr {[$hold_buffer getWidth] * [$hold_buffer getHeight] / doub
 # tapcell puts at the end of each row on the site grid.
 set row_halo [expr {$::env(MACRO_ROWS_HALO_X) + 0.54}]
 
-set index 0
-foreach lane $lanes side $sides {
-  set column_x0 [expr {$lane_x0 + $index * $lane_width}]
-  set column_x1 [expr {$column_x0 + $lane_width}]
-  puts [format "lane %s: column %.2f to %.2f" $lane $column_x0 $column_x1]
+foreach lane $lanes {
+  if {$::sram_plan eq "columns"} {
+    set index [lsearch -exact $lanes $lane]
+    set column_x0 [expr {$lane_x0 + $index * $lane_width}]
+    set column_x1 [expr {$column_x0 + $lane_width}]
+    puts [format "lane %s: column %.2f to %.2f" $lane $column_x0 $column_x1]
+  } else {
+    puts "lane $lane: [dict get $::sram_anchors $lane]"
+  }
 
   foreach master {fakeram_256x64 fakeram7_64x256} {
     set inst [lane_macro $master $lane]
     set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-    if {$lane_width - $width - $x_step < 14.0} {
+    if {$::sram_plan eq "columns" && $lane_width - $width - $x_step < 14.0} {
       utl::error FLW 922 [format "a %.2f um column leaves under 14 um beside %s, so its rows get no taps" \
         $lane_width $master]
     }
-    if {$master eq "fakeram_256x64"} {
-      set y [snap_up [expr {$core_y0 + $south_strip}] $y_step]
-    } else {
-      set y [snap_down [expr {$core_y1 - $north_strip - $height}] $y_step]
-    }
-    if {$side eq "east"} {
-      set x [snap_down [expr {$column_x1 - $width}] $x_step]
-      set orient R0
-      set pin_edge $x
-    } else {
-      set x [snap_up $column_x0 $x_step]
-      set orient MY
-      set pin_edge [expr {$x + $width}]
-    }
+    lassign [sram_site $lane $master $width $height] x y orient pin_side
+    set pin_edge [expr {$pin_side eq "west" ? $x : $x + $width}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     puts [format "  %s %s at %.3f %.3f %s" $master [$inst getName] $x $y $orient]
@@ -132,7 +110,7 @@ foreach lane $lanes side $sides {
     }
     set room [expr {$inputs * $hold_buffers * $buffer_area / ($height * $hold_fill)}]
     set room [snap_up [expr {max($room, 1.08)}] 0.54]
-    if {$side eq "east"} {
+    if {$pin_side eq "west"} {
       set box [list [expr {$pin_edge - $row_halo - $room}] $y [expr {$pin_edge - $row_halo}] [expr {$y + $height}]]
     } else {
       set box [list [expr {$pin_edge + $row_halo}] $y [expr {$pin_edge + $row_halo + $room}] [expr {$y + $height}]]
@@ -140,7 +118,6 @@ foreach lane $lanes side $sides {
     create_blockage -region $box -soft
     puts [format "  hold buffer room %.2f um beside %d inputs" $room $inputs]
   }
-  incr index
 }
 
 # RX ranks in their columns
@@ -175,7 +152,7 @@ foreach lane $lanes {
     }
   }
   set column_x0 [expr {$lane_x0 + $index * $lane_width}]
-  confine lane_${lane}_out $cells [list $column_x0 [expr {$core_y1 - $north_strip}] \
+  confine lane_${lane}_out $cells [list $column_x0 [expr {$core_y1 - $::lane_region_height}] \
     [expr {$column_x0 + $lane_width}] $core_y1]
   incr index
 }

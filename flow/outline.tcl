@@ -14,20 +14,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-# 1.6:1 outline, long side north, 50% of the core used
-set utilization 0.50
+source [file join [file dirname [info script]] variant.tcl]
+
+# 1.6:1 outline, long side north
 set aspect 1.6
 set margin 1.08
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
 
 # The height is a multiple of 2.16 um, the least common step of the 0.27 um rows
 # and the 0.048 um M4 tracks, so that the width at 1.6 times it lies on the
 # 0.054 um site grid too.
 set step 2.16
-set height [expr {round($height / $step) * $step}]
+lassign $::outline_rule rule value
+if {$rule eq "utilization"} {
+  # the core sized for the share of it that cells and macros take
+  set core_target [expr {($cell_area + $macro_area) / $value}]
+  set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
+  set c [expr {4.0 * $margin * $margin - $core_target}]
+  set height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+  set height [expr {round($height / $step) * $step}]
+} else {
+  # the tallest height on the step whose outline stays within the die area
+  set height [expr {floor(sqrt($value / $aspect) / $step + 1e-9) * $step}]
+}
 set width [expr {$aspect * $height}]
 
 set die [list 0 0 [format %.3f $width] [format %.3f $height]]

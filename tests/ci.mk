@@ -5,7 +5,7 @@ CLOCK_PORTS ?= $(shell python3 -c 'import json; print(" ".join(clock["port"] for
 SCAN_ENABLE = scan_en
 SCAN_OUTPUTS = scan_out
 
-.PHONY: check-tools equiv check-model check-floorplan check-floorplan-selftest signoff-function signoff-early ci
+.PHONY: check-tools equiv check-model check-floorplan check-floorplan-selftest signoff-function signoff-early ci $(VARIANT_STEPS)
 
 # executables and flow scripts that CI takes from the machine
 check-tools:
@@ -52,7 +52,7 @@ check-floorplan-selftest: $(PLACED_ODB)
 	python3 tests/check_floorplan_selftest.py $(BUILD)/placed.def $(BUILD)/floorplan_selftest -- $(check_floorplan)
 
 # sign-off groups that CI runs, to which the bench's later checks are added
-SIGNOFF_NAME = $(DESIGN_TOP)$(if $(ECO),_$(ECO))
+SIGNOFF_NAME = $(DESIGN_TOP)$(if $(ECO),_$(ECO))$(if $(VARIANT),_$(VARIANT))
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT ?= build/signoff
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
@@ -72,14 +72,22 @@ signoff-eco-function:
 	exit $$status
 
 signoff-early: $(PLACED_ODB)
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(SIGNOFF_OUT)/ci_early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(SIGNOFF_OUT)/ci_early$(if $(VARIANT),_$(VARIANT)) \
+	  -j $(THREADS)
+
+# the same steps on a variant of the block, as compact-place and so on
+VARIANT_STEPS = $(foreach variant,$(VARIANTS),$(addprefix $(variant)-,place equiv signoff-early check-floorplan \
+  check-floorplan-selftest))
+
+$(VARIANT_STEPS):
+	$(MAKE) --no-print-directory VARIANT=$(firstword $(subst -, ,$@)) $(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
 
 # Every step runs even after one fails, so that one failure hides no other,
 # and the times of the steps are printed at the end.
 CI_THREADS = 4
 CI_STEPS = signoff-function signoff-eco-function check-model check-random-start check-random-start-selftest place equiv signoff-early \
   check-floorplan check-floorplan-selftest placed-netlist check-scan-placed check-scan-placed-selftest \
-  check-xprop-placed check-xprop-placed-selftest
+  check-xprop-placed check-xprop-placed-selftest $(VARIANT_STEPS)
 
 ci:
 	@mkdir -p $(BUILD)

@@ -1,0 +1,63 @@
+# Floorplan settings of each variant of the block. RFDAC_VARIANT names the
+# variant; without it the standard block is built. The outline, macro,
+# pin, clock and check scripts take their figures from here and find the
+# objects themselves by query. The plan gives the reasons (Floorplan, and
+# Compact derivative).
+set ::variant standard
+if {[info exists ::env(RFDAC_VARIANT)] && $::env(RFDAC_VARIANT) ne ""} {
+  set ::variant $::env(RFDAC_VARIANT)
+}
+
+switch -- $::variant {
+  standard {
+    # outline sized from the synthesized area for this share of the core
+    set ::outline_rule {utilization 0.50}
+    # each SRAM against one side of its lane column, droop SRAMs above the
+    # south strip, cell-error SRAMs under the north strip
+    set ::sram_plan columns
+    set ::sram_south_strip 10.8
+    # lane output regions fill the north strip; the clk_dac trunk has a
+    # buffer every 40 um up to the spine, which stands under the strip
+    set ::lane_region_height 8.64
+    set ::trunk_rows {}
+    set ::spine_offset -2.7
+    # floorplan check: cells and macros against the core, in percent
+    set ::utilization_range {45.0 60.0}
+  }
+  compact {
+    # the largest 1.6:1 outline within this die area, in um2
+    set ::outline_rule {die_area 23700.0}
+    # Each lane's two SRAMs share an anchor: the first against the west RX
+    # column and the last against the east one, the middle two against the
+    # centre of the die. Droop SRAMs stand on the south edge of the core and
+    # cell-error SRAMs under the north strip; the pin edges of each lane pair
+    # face each other across the pair's logic. The droop band keeps a
+    # channel at the centre for the clk_dac trunk, while the middle
+    # cell-error SRAMs stand one x step apart there, so that their channels
+    # are as wide as possible, and the trunk crosses them without a buffer.
+    # Their width is off the x step, and abutting them left a 14 nm sliver
+    # between their obstructions that broke metal spacing.
+    set ::sram_plan anchors
+    set ::sram_anchors {
+      ie {west_rx MY}
+      io {centre_west R0}
+      qe {centre_east MY}
+      qo {east_rx R0}
+    }
+    set ::centre_channel {fakeram_256x64 8.64 fakeram7_64x256 0.432}
+    set ::sram_south_strip 0.0
+    set ::utilization_range {58.0 70.0}
+    # room on an SRAM's pin side, shared where two pin edges face each other
+    set ::pin_edge_room 11.0
+    # Lane output regions take only the top 16 rows, and the rows below them
+    # are free for the error adders and the spine, which stands above the
+    # cell-error SRAMs. The trunk's buffers stand in the centre channel of
+    # the droop band and in the middle band.
+    set ::lane_region_height 4.32
+    set ::trunk_rows {3.0 52.0}
+    set ::spine_offset 0.54
+  }
+  default {
+    error "unknown RFDAC_VARIANT $::variant: standard or compact"
+  }
+}
