@@ -1,7 +1,8 @@
 # Port buffering can pass over an input, as it did over rst_cfg_n in one
 # floorplan, and sign-off wants a buffer between every port and its logic.
-# Such an input gets one beside its pin; clocks and the scan enable, held by
-# case analysis, are left to the tree and the scan repair.
+# Such an input gets one beside its pin, kept from the timing repair after
+# the tree, which took the first one out again. Clocks and the scan enable,
+# held by case analysis, are left to the tree and the scan repair.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -27,5 +28,8 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max($y, [$core yMin] / double($dbu) + 1.0), [$core yMax] / double($dbu) - 1.0)}]
   insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [$net getName] -location [list $x $y] \
     -buffer_name port_buffer_$name
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
   puts "port buffer added on $name"
 }

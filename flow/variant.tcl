@@ -19,6 +19,8 @@ switch -- $::variant {
     # lane output regions fill the north strip; the clk_dac trunk has a
     # buffer every 40 um up to the spine, which stands under the strip
     set ::lane_region_height 8.64
+    # the core grid keeps this far from every SRAM, as the rows do
+    set ::sram_grid_halo 2.0
     set ::trunk_rows {}
     set ::spine_offset -2.7
     # floorplan check: cells and macros against the core, in percent
@@ -54,6 +56,11 @@ switch -- $::variant {
     # cell-error SRAMs. The trunk's buffers stand in the centre channel of
     # the droop band and in the middle band.
     set ::lane_region_height 4.32
+    # The core grid comes closer to the SRAMs than the rows, so that its M5
+    # straps reach the first rail past each halo. At 2 um they stopped 18 nm
+    # short of it, and the rail over a pair of cell-error SRAMs, fed only at
+    # its ends, dropped 4.2% under the clk_dac spine.
+    set ::sram_grid_halo 1.8
     set ::trunk_rows {3.0 52.0}
     set ::spine_offset 0.54
   }
