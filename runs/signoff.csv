@@ -20,6 +20,27 @@ rfdac,setup_slack_ns,0.002996
 rfdac,synth_cells,39296
 rfdac,timed_endpoints,32132
 rfdac,wire_length_um,333737
+rfdac_compact,array_rate_gsps,2.1254
+rfdac_compact,bench_array_samples_per_cycle,2
+rfdac_compact,bench_clip_rate,0.1799
+rfdac_compact,bench_latency_cycles,17
+rfdac_compact,bench_stream_end_ns,77004.2
+rfdac_compact,bench_stream_start_ns,75106.2
+rfdac_compact,cell_area_um2,6527.47
+rfdac_compact,core_area_um2,22735.5
+rfdac_compact,die_area_um2,23410.1
+rfdac_compact,excepted_endpoints,1744
+rfdac_compact,exceptions,12
+rfdac_compact,hold_slack_ns,0.002491
+rfdac_compact,latency_spread_cycles,0
+rfdac_compact,max_delays_ns,0.941
+rfdac_compact,multicycles,-1
+rfdac_compact,period_ns,0.941
+rfdac_compact,power_mw,88.0145
+rfdac_compact,setup_slack_ns,0.002483
+rfdac_compact,synth_cells,39215
+rfdac_compact,timed_endpoints,32132
+rfdac_compact,wire_length_um,314877
 rfdac_eco1,array_rate_gsps,2.1254
 rfdac_eco1,bench_array_samples_per_cycle,2
 rfdac_eco1,bench_clip_rate,0.1799
