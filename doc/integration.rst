@@ -76,6 +76,69 @@ follows.
    * - ``lane_skew_ss.txt``, ``lane_skew_ff.txt``
      - every figure within 0.2 ps at SS and 0.1 ps at FF
 
+Compact derivative
+------------------
+
+Release 1.3 is a second footprint of the block, the compact derivative,
+for a slot of at most 23,700 um2. It has the function and the ports of
+release 1.1, and the same clocks, modes, port budgets, lane window and
+supply pins, in a die of 193.536 by 120.960 um (23,410 um2) with the core
+inset by 1.08 um. Its pins keep the standard block's edges, layers and
+order; their positions follow below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 48 36
+
+   * - Edge
+     - Layer
+     - Pins, in order
+     - Placement
+   * - north
+     - M5
+     - as in the standard block
+     - 0.384 um, 71 pins centred on each lane, with the lane clock at
+       x = 29.5, 74.4, 119.2 and 164.0 um
+   * - south
+     - M5
+     - s_axis_tdata as in the standard block, then s_axis_tvalid and
+       rst_dac_n
+     - about 0.66 um, from x = 28.4 to 71.3 um
+   * - south
+     - M5
+     - clk_dac
+     - x = 96.8 um
+   * - south
+     - M5
+     - the register port, as in the standard block
+     - about 0.25 um, from x = 121.9 to 143.4 um
+   * - south
+     - M5
+     - scan_en, scan_in[0] to [15], scan_out[0] to [15]
+     - 0.6 um, from x = 145.8 to 165.0 um
+   * - west, east
+     - M6
+     - as in the standard block
+     - about 0.462 um, 257 places over the core height, with clk_rx at
+       y = 60.5 um
+
+The SRAMs lie on the south edge and under the north strip instead of in
+bands across the core, so the M8 and M9 straps, which keep the standard
+pitch of 10.8 um, carry 18 pin shapes per net instead of 20. Every view of
+the derivative differs from the standard block's: it is a layout of its own,
+with its own netlist, parasitics, timing views, port delays in the plain SDC
+and per-lane skew reports. ``make VARIANT=compact views`` writes them to
+``build/compact/views/`` with the standard file names, and ``make
+VARIANT=compact check-views`` checks them as for the standard block. The
+scan chains are stitched on the derivative's own placement: they have the
+lengths of the table in section Scan, and their order is in
+``build/compact/scan_chains.tsv``.
+
+Both footprints carry the cell name rfdac, since the function and ports are
+the same, so one SoC netlist can hold only one of them. They are told apart
+by the abstract's SIZE line (193.536 BY 120.960 against 217.728 BY 136.080)
+and the GDS's bounding box, and by the folder that the views come from.
+
 Views
 -----
 

@@ -289,6 +289,62 @@ last column gives the paths and the diagnosis.
        build byte for byte. The release run (release-1.2) on that build
        gives SIGNOFF FAIL on the power goal alone, 29 checks passed
        (2026-12-22-eco2)
+   * - compact-fp1
+     - compact derivative, floorplan 1 (the plan as reviewed), working
+       tree on f445f15
+     - GDS
+     - +2.7 ps (sign-off)
+     - 0
+     - +3.2 ps (sign-off)
+     - 3 edges (global route)
+     - pass
+     - 6,506 um2
+     - placed +20.6 ps at 73.4% of the free area; sign-off failed electrical
+       (rst_cfg_n unbuffered) and record (2026-12-22-compact)
+   * - compact-fp2
+     - middle cell-error SRAMs abutted, lane regions 16 rows, spine in the
+       north strip, scratch build
+     - detailed route
+     - +1.7 ps (router)
+     - 0
+     - +1.8 ps (router)
+     - 0
+     - 4 (router)
+     - n/a
+     - placed +18.8 ps; spacing violations between the abutted SRAMs
+       (2026-12-22-compact)
+   * - compact-fp2b
+     - middle cell-error SRAMs one x step apart
+     - GDS
+     - +3.0 ps (sign-off)
+     - 0
+     - +2.1 ps (sign-off)
+     - 0
+     - pass
+     - 6,547 um2
+     - placed +11.4 ps; sign-off failed ir (4.18% at the spine) and
+       electrical (rst_cfg_n buffer removed after the tree)
+       (2026-12-22-compact)
+   * - compact
+     - floorplan 2c: core grid 1.8 um from the SRAMs, port buffer kept;
+       working build of commit b963c42
+     - GDS
+     - +2.5 ps (sign-off)
+     - 0
+     - +2.5 ps (sign-off)
+     - 0
+     - pass
+     - 6,527.5 um2
+     - ``signoff run signoff/rfdac_compact.toml --record``: SIGNOFF PASS,
+       28 checks, die 23,410 um2, power_mw 88.01; every own check passes
+       (2026-12-22-compact)
+
+The excerpts of release 1.3, the compact derivative, are
+``signoff-compact.txt``, ``paths-compact.txt``, ``lane-skew-compact.txt``,
+``power-compact.txt`` and the picture ``units-compact.png``, from ``make
+VARIANT=compact records RECORD_NAME=compact`` on the layout of run compact,
+the layout picture ``layout-compact.png``, and ``signoff-release-1.3.txt``
+from the release run.
 
 The excerpts of release 1.2 are ``signoff-eco2.txt``, ``paths-eco2.txt``,
 ``lane-skew-eco2.txt``, the picture ``eco2-area.png`` and ``power-eco2.txt``
