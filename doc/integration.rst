@@ -12,6 +12,12 @@ not repeated here.
 Releases
 --------
 
+Releases 1.0, 1.1 and 1.3 (the compact derivative, section Compact
+derivative) pass sign-off under the release bars, and their views are the
+signed-off ones. Release 1.2 meets every target of the specification, but
+its release run fails on the power goal that the release set itself
+(86.9 mW, measured 88.13 mW), so its views are checked but not signed off.
+
 Release 1.2 is a power recovery on the layout of release 1.1: cells with
 slack to spare took a higher threshold voltage or a smaller drive in the
 place they had, and only nets clear of every clock wire were routed again.

@@ -338,6 +338,18 @@ last column gives the paths and the diagnosis.
      - ``signoff run signoff/rfdac_compact.toml --record``: SIGNOFF PASS,
        28 checks, die 23,410 um2, power_mw 88.01; every own check passes
        (2026-12-22-compact)
+   * - release-1.3
+     - the layout of run compact, after ``make VARIANT=compact views``,
+       whose check passed
+     - GDS
+     - +2.5 ps (sign-off)
+     - 0
+     - +2.5 ps (sign-off)
+     - 0
+     - pass
+     - 6,527.5 um2
+     - ``signoff run signoff/rfdac_compact.toml --release``: SIGNOFF PASS,
+       29 checks, the record within its bounds (2026-12-22-compact)
 
 The excerpts of release 1.3, the compact derivative, are
 ``signoff-compact.txt``, ``paths-compact.txt``, ``lane-skew-compact.txt``,
