@@ -104,6 +104,22 @@ each lane's worse side at 3.2 to 3.4 ps in the flow's timer. Releases 1.0,
 1.1 and 1.2 rebuilt from the changed scripts to the same final DEFs as in
 run full9.
 
+``make VARIANT=compact views`` then wrote the derivative's views, and
+their check passed in every part: the abstract against the layout, flat
+timing on the plain SDC within the check's bounds of sign-off's worst setup
+and hold in both modes at SS and FF (func setup at SS 2.18 against
+2.79 ps), and the timing views within 2 ps of flat timing on every lane
+figure. ``signoff run signoff/rfdac_compact.toml --release`` on that build
+(run release-1.3) gave SIGNOFF PASS with 29 checks.
+
+Sign-off's drc checks a weighted draw of 52 of the derivative's 260
+windows. Two more draws on the same GDS (``signoff run
+signoff/rfdac_compact.toml --only drc --seed N`` for seeds 1 and 2, each
+with its own ``--out``) passed too, with no marker outside the 16 stock
+rules. How many windows the three draws cover together was not counted:
+``tests/drc_windows.py`` places one window file of seed 1 in no single grid
+square (all its shapes touch x12y11 and 92% of them x12y12) and stops there.
+
 Not done: a floorplan with the cell-error SRAMs stacked in columns at the
 die's edges, which the review proposed for 17.5 um of room per pin edge,
 was not tried, since 2c met every target.
