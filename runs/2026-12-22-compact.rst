@@ -31,7 +31,7 @@ fp2c        core grid 1.8 um from the SRAMs; the added  65.9%    +12.0    no ove
 ==========  ==========================================  =======  =======  ============  ==========================
 
 "Free area" is the share of the placer's free area that the cells fill
-(``GPL-0019``); above the configured density of 0.60 the placer raises its
+(from the placer's log); above the configured density of 0.60 the placer raises its
 target to that figure.
 
 Floorplan 1
@@ -119,6 +119,11 @@ with its own ``--out``) passed too, with no marker outside the 16 stock
 rules. How many windows the three draws cover together was not counted:
 ``tests/drc_windows.py`` places one window file of seed 1 in no single grid
 square (all its shapes touch x12y11 and 92% of them x12y12) and stops there.
+
+Run full11, ``make signoff`` from a clean checkout of commit 8e63299,
+rebuilt all four layouts in 91 min. It gave SIGNOFF PASS for the derivative
+with 29 checks, the record among them, and every own check passed on it;
+its final DEF equals the working build's byte for byte (md5 d63f414b).
 
 Not done: a floorplan with the cell-error SRAMs stacked in columns at the
 die's edges, which the review proposed for 17.5 um of room per pin edge,

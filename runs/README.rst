@@ -338,6 +338,38 @@ last column gives the paths and the diagnosis.
      - ``signoff run signoff/rfdac_compact.toml --record``: SIGNOFF PASS,
        28 checks, die 23,410 um2, power_mw 88.01; every own check passes
        (2026-12-22-compact)
+   * - full10
+     - clean clone of commit 81acb1e, releases 1.0, 1.1, 1.2 and the compact
+       derivative
+     - stopped in the compact trim
+     - +3.0 ps (sign-off, releases 1.0 to 1.2)
+     - 0
+     - +2.4 ps (sign-off, releases 1.0 to 1.2)
+     - 0
+     - pass
+     - n/a
+     - SIGNOFF PASS for release 1.0 (29 checks) and eco1 (30 checks),
+       SIGNOFF OPEN for eco2 (29 checks passed, the power goal open), every
+       own check passed but eco1's clock arrivals, its listed miss; then the
+       disk filled up during the compact's lane trim, where a database could not be written, and make
+       stopped after 74.5 min. Old build folders were removed and the run
+       repeated as full11
+   * - full11
+     - clean clone of commit 8e63299, releases 1.0, 1.1, 1.2 and the compact
+       derivative (release 1.3)
+     - GDS
+     - +3.0 ps (sign-off, releases 1.0 to 1.2), +2.5 ps (compact)
+     - 0
+     - +2.4 ps (sign-off, releases 1.0 to 1.2), +2.5 ps (compact)
+     - 0
+     - pass
+     - 6,578.2, 6,579.0, 6,558.7 and 6,527.5 um2
+     - ``make signoff`` ends well in 91 min: SIGNOFF PASS for release 1.0
+       (29 checks), eco1 (30 checks) and compact (29 checks), SIGNOFF OPEN
+       for eco2 (29 checks passed, the power goal open); every own check
+       passes on all four layouts but eco1's clock arrivals, its listed
+       miss; the final DEFs equal those of full9 and of the working build
+       of the derivative byte for byte (2026-12-22-compact)
    * - release-1.3
      - the layout of run compact, after ``make VARIANT=compact views``,
        whose check passed
