@@ -27,9 +27,9 @@ set_timing_derate -cell_delay -late 1.10 [need get_lib_cells */fakeram*]
 # input delays only give the timer a start and add nothing to the bound.
 set_input_delay 0 -clock [need get_clocks $dac_clock] [need get_ports rst_dac_n]
 set_input_delay 0 -clock [need get_clocks $cfg_clock] [need get_ports rst_cfg_n]
-set_max_delay 941 -ignore_clock_latency -from [need get_ports rst_dac_n]
+set_max_delay $dac_period -ignore_clock_latency -from [need get_ports rst_dac_n]
 set_false_path -hold -from [need get_ports rst_dac_n]
-set_max_delay 941 -ignore_clock_latency -from [need get_ports rst_cfg_n]
+set_max_delay $dac_period -ignore_clock_latency -from [need get_ports rst_cfg_n]
 set_false_path -hold -from [need get_ports rst_cfg_n]
 
 # register port and DAC domains
@@ -39,7 +39,7 @@ set_false_path -hold -from [need get_ports rst_cfg_n]
 # so held data settles before the far side can act on the synchronized level. Hold is not checked
 # because the far side never samples held data while it changes. Scan shift keeps the same bound,
 # since the flip-flops still check their D pins there.
-set_max_delay 941 -ignore_clock_latency -from [need get_clocks $cfg_clock] -to [need get_clocks $dac_clock]
+set_max_delay $dac_period -ignore_clock_latency -from [need get_clocks $cfg_clock] -to [need get_clocks $dac_clock]
 set_false_path -hold -from [need get_clocks $cfg_clock] -to [need get_clocks $dac_clock]
-set_max_delay 941 -ignore_clock_latency -from [need get_clocks $dac_clock] -to [need get_clocks $cfg_clock]
+set_max_delay $dac_period -ignore_clock_latency -from [need get_clocks $dac_clock] -to [need get_clocks $cfg_clock]
 set_false_path -hold -from [need get_clocks $dac_clock] -to [need get_clocks $cfg_clock]

@@ -15,8 +15,18 @@ if {[info exists ::env(RFDAC_SDC_DIR)]} {
     set sdc_dir $::env(RFDAC_SDC_DIR)
 }
 
+# clk_dac's period in ps: 941 (1.0625 GHz) for the standard grade. A speed grade sets CLK_DAC_PERIOD_PS
+# as a Tcl or environment variable: the flow takes it from the grade's settings, and sign-off from the
+# mode's variables in the grade's configuration.
+set dac_period 941
+if {[info exists ::CLK_DAC_PERIOD_PS]} {
+    set dac_period $::CLK_DAC_PERIOD_PS
+} elseif {[info exists ::env(CLK_DAC_PERIOD_PS)]} {
+    set dac_period $::env(CLK_DAC_PERIOD_PS)
+}
+
 # clk_dac and the forwarded lane clocks
-create_clock -name clk_dac -period 941 [need get_ports clk_dac]
+create_clock -name clk_dac -period $dac_period [need get_ports clk_dac]
 foreach lane {ie io qe qo} {
     create_generated_clock -name lane_${lane}_clk -source [need get_ports clk_dac] -master_clock clk_dac \
         -divide_by 1 -invert [need get_ports lane_${lane}_clk]
@@ -86,7 +96,7 @@ set_output_delay {*}$cfg_timing -max 4500 $cfg_outputs
 
 # scan ports, each against the clock of its own chain: the layout stitches chains 0 to 12
 # on clk_dac, 13 and 14 on clk_rx and 15 on clk_cfg
-foreach {first last timing budget} [list 0 12 $dac_timing 376.4 13 14 $rx_timing 406.8 15 15 $cfg_timing 4000] {
+foreach {first last timing budget} [list 0 12 $dac_timing [expr {0.4 * $dac_period}] 13 14 $rx_timing 406.8 15 15 $cfg_timing 4000] {
     for {set chain $first} {$chain <= $last} {incr chain} {
         set scan_input [need get_ports "scan_in\[$chain\]"]
         set scan_output [need get_ports "scan_out\[$chain\]"]
@@ -104,7 +114,7 @@ foreach {first last timing budget} [list 0 12 $dac_timing 376.4 13 14 $rx_timing
 # (Blueberry-RFDAC plan, section Lane window). The falling edge leaves with the rising clk_dac edge, so its setup check falls one period
 # later and its hold check on the same edge. The rising edge leaves with the falling clk_dac edge,
 # half a period away from both of them.
-set period 941
+set period $dac_period
 set earliest 15
 set latest 135
 set lane_clocks [need get_ports lane_*_clk]

@@ -15,6 +15,15 @@ if {[info exists ::env(RFDAC_SDC_DIR)]} {
     set sdc_dir $::env(RFDAC_SDC_DIR)
 }
 
+# clk_dac's period in ps in func, which bounds the resets and the crossings below: 941 for the
+# standard grade, or CLK_DAC_PERIOD_PS of a speed grade, as in the func constraints
+set dac_period 941
+if {[info exists ::CLK_DAC_PERIOD_PS]} {
+    set dac_period $::CLK_DAC_PERIOD_PS
+} elseif {[info exists ::env(CLK_DAC_PERIOD_PS)]} {
+    set dac_period $::env(CLK_DAC_PERIOD_PS)
+}
+
 # scan clocks, one on each clock port and asynchronous to each other
 create_clock -name scan_clk_dac -period 10000 [need get_ports clk_dac]
 create_clock -name scan_clk_rx -period 10000 [need get_ports clk_rx]
