@@ -19,9 +19,14 @@ RECOVERY_ECOS = eco2
 # floorplan settings of that name in flow/variant.tcl and the function of
 # the functional ECO VARIANT_FUNCTION, synthesized afresh from its tree.
 VARIANT ?=
-VARIANTS = compact
+VARIANTS = compact fast
 VARIANT_FUNCTION = eco1
 export RFDAC_VARIANT = $(VARIANT)
+# clk_dac's period in ps, from the variant's settings, for the constraints
+export CLK_DAC_PERIOD_PS := $(shell echo 'source flow/variant.tcl; puts $$::clk_dac_period_ps' | RFDAC_VARIANT=$(VARIANT) tclsh)
+ifeq ($(CLK_DAC_PERIOD_PS),)
+$(error flow/variant.tcl gives no clk_dac period for variant '$(VARIANT)')
+endif
 ifneq ($(VARIANT),)
 ifneq ($(ECO),)
 $(error VARIANT and ECO cannot be given together)
@@ -105,7 +110,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 
 $(STAMPS)/synth.sha: FORCE
-	$(call input_hash,$(SYNTH_INPUTS),$(SECOND_ORDER_LEVELS) $(DONT_USE_CELLS) $(SLOW_LIBS) $(MACRO_LIBS) $(TOOL_VERSIONS))
+	$(call input_hash,$(SYNTH_INPUTS),$(SECOND_ORDER_LEVELS) $(CLK_DAC_PERIOD_PS) $(DONT_USE_CELLS) $(SLOW_LIBS) $(MACRO_LIBS) $(TOOL_VERSIONS))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	test -n "$(RTL_FILES)" || { echo "design.json lists no RTL file that exists"; exit 1; }
@@ -138,6 +143,7 @@ ifeq ($(ECO),)
 ifneq ($(VARIANT),)
 SOURCE_PATCH = eco/$(VARIANT_FUNCTION).patch
 SOURCE_FUNCTION = $(VARIANT_FUNCTION)
+SOURCE_PERIOD = $(filter-out 941,$(CLK_DAC_PERIOD_PS))
 include flow/source.mk
 endif
 
@@ -322,6 +328,7 @@ include flow/reports.mk
 include flow/views.mk
 include flow/records.mk
 include flow/power.mk
+include flow/classes.mk
 include tests/arrivals.mk
 
 clean:

@@ -8,8 +8,11 @@ if {[info exists ::env(RFDAC_VARIANT)] && $::env(RFDAC_VARIANT) ne ""} {
   set ::variant $::env(RFDAC_VARIANT)
 }
 
+# clk_dac's period in ps, which the constraints take as CLK_DAC_PERIOD_PS
+set ::clk_dac_period_ps 941
+
 switch -- $::variant {
-  standard {
+  standard - fast {
     # outline sized from the synthesized area for this share of the core
     set ::outline_rule {utilization 0.50}
     # each SRAM against one side of its lane column, droop SRAMs above the
@@ -65,6 +68,11 @@ switch -- $::variant {
     set ::spine_offset 0.54
   }
   default {
-    error "unknown RFDAC_VARIANT $::variant: standard or compact"
+    error "unknown RFDAC_VARIANT $::variant: standard, compact or fast"
   }
+}
+
+# The 1.2 GHz speed grade keeps the standard block's floorplan (plan, Speed grade).
+if {$::variant eq "fast"} {
+  set ::clk_dac_period_ps 833
 }
