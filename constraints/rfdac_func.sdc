@@ -96,7 +96,7 @@ set_output_delay {*}$cfg_timing -max 4500 $cfg_outputs
 
 # scan ports, each against the clock of its own chain: the layout stitches chains 0 to 12
 # on clk_dac, 13 and 14 on clk_rx and 15 on clk_cfg
-foreach {first last timing budget} [list 0 12 $dac_timing [expr {0.4 * $dac_period}] 13 14 $rx_timing 406.8 15 15 $cfg_timing 4000] {
+foreach {first last timing budget} [list 0 12 $dac_timing [expr {$dac_period * 4 / 10.0}] 13 14 $rx_timing 406.8 15 15 $cfg_timing 4000] {
     for {set chain $first} {$chain <= $last} {incr chain} {
         set scan_input [need get_ports "scan_in\[$chain\]"]
         set scan_output [need get_ports "scan_out\[$chain\]"]
