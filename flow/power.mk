@@ -17,6 +17,11 @@ bench_json = $(shell python3 -c 'import json, re; bench = json.load(open("$(DESI
 POWER_BENCH_TOP = $(call bench_json,print(bench["top"]))
 POWER_BENCH_FILES = $(call bench_json,print(" ".join(f for f in bench["files"] if not re.search(r"_ASAP7_75t_\w+\.v$$"$(comma) f))))
 POWER_WORKLOAD = $(call bench_json,print(next((run for run in bench["plusargs"] if run.split()[0] == "+test=workload")$(comma) "")))
+# The kit's cell models start with `timescale 1ns/10ps, which holds for every
+# file behind them that names none: the netlist and the bench would run in
+# steps of 10 ps, and clk_dac at 0.940 ns in place of 0.941. A file of the
+# bench's own timescale therefore stands between the models and the rest.
+POWER_TIMESCALE = $(call bench_json,print(bench.get("timescale"$(comma) "1ns/1ps")))
 DAC_PERIOD_NS = $(shell python3 -c 'import json; print(next(clock["period_ns"] for clock in json.load(open("$(DESIGN_JSON)"))["clocks"] if clock["port"] == "clk_dac"))' 2> /dev/null)
 comma = ,
 
@@ -59,7 +64,9 @@ power-report:
 # activity of the streaming window, from a first run that finds the window and a second that dumps it
 	@echo "activity: $(POWER_WORKLOAD) on $(POWER_NETLIST)"
 	@$(call rvt_copy,$(POWER_NETLIST),$(POWER_SIM_DIR)/netlist.v)
-	@printf '%s\n' $(CELL_MODELS) $(POWER_SIM_DIR)/netlist.v $(POWER_BENCH_FILES) > $(POWER_SIM_DIR)/files.f
+	@printf '`timescale %s\n' '$(POWER_TIMESCALE)' > $(POWER_SIM_DIR)/timescale.v
+	@printf '%s\n' $(CELL_MODELS) $(POWER_SIM_DIR)/timescale.v $(POWER_SIM_DIR)/netlist.v $(POWER_BENCH_FILES) \
+	  > $(POWER_SIM_DIR)/files.f
 	@$(call build_activity_bench,$(POWER_BENCH_TOP),$(POWER_SIM_DIR)/files.f,$(POWER_HARNESS),$(POWER_SIM_DIR)/build,\
 	  $(POWER_SIM_DIR)/build.log) || { tail -20 $(POWER_SIM_DIR)/build.log; echo build >> $(POWER_FAILED); }
 	@$(call run_activity_bench,$(POWER_SIM_DIR)/build,$(POWER_SIM_DIR)/window.log,$(POWER_SIM_LIMIT_S),$(POWER_WORKLOAD)) \
@@ -89,8 +96,10 @@ power-report:
 	  $$(cat $(POWER_FAILED))) || { grep -h '^FAIL' $(POWER_DIR)/power.rpt; exit 1; }
 	@grep -h '^total_mw\|^logic_mw\|^PASS' $(POWER_DIR)/power.rpt
 
-# The report must fail on the activity without its clock nets, on limits
-# without one SRAM's stated power and on sessions that left no tables.
+# The report must fail on the activity without its clock nets, on activity
+# whose clk_dac runs 0.1% slower than the design's (the same toggles over a
+# longer window), on limits without one SRAM's stated power and on sessions
+# that left no tables.
 POWER_SELFTEST_DIR = $(POWER_DIR)/selftest
 POWER_CLOCK_NETS = CLK|clk|GCLK|clk_dac|clk_rx|clk_cfg|lane_(ie|io|qe|qo)_clk
 POWER_DROPPED_MACRO = fakeram_256x64
@@ -98,13 +107,20 @@ POWER_DROPPED_MACRO = fakeram_256x64
 power-report-selftest:
 	@test -s $(POWER_DIR)/activity.saif -a -s $(POWER_TABLES)/leakage.txt || $(MAKE) --no-print-directory power-report
 	rm -rf $(POWER_SELFTEST_DIR)
-	mkdir -p $(POWER_SELFTEST_DIR)/clock $(POWER_SELFTEST_DIR)/empty
+	mkdir -p $(POWER_SELFTEST_DIR)/clock $(POWER_SELFTEST_DIR)/period $(POWER_SELFTEST_DIR)/empty
 	grep -v -E '^\s*\(($(POWER_CLOCK_NETS)) \(' $(POWER_DIR)/activity.saif > $(POWER_SELFTEST_DIR)/no_clock.saif
 	@$(call typical_session,$(POWER_SELFTEST_DIR)/clock,$(POWER_SELFTEST_DIR)/no_clock.saif)
 	cp $(POWER_TABLES)/leakage.* $(POWER_SELFTEST_DIR)/clock/
 	@if $(call power_summary,$(POWER_SELFTEST_DIR)/clock,$(POWER_LIMITS),$(POWER_SELFTEST_DIR)/no_clock.rpt,\
 	  $(POWER_SELFTEST_DIR)/no_clock.tsv,); then echo "FAIL selftest: the report passed activity without clock nets"; exit 1; fi
 	grep '^FAIL clock pins annotated' $(POWER_SELFTEST_DIR)/no_clock.rpt
+	awk '/^\(DURATION [0-9]+\)$$/ { printf "(DURATION %d)\n", $$2 * 1.001; next } { print }' $(POWER_DIR)/activity.saif \
+	  > $(POWER_SELFTEST_DIR)/slow_clock.saif
+	@$(call typical_session,$(POWER_SELFTEST_DIR)/period,$(POWER_SELFTEST_DIR)/slow_clock.saif)
+	cp $(POWER_TABLES)/leakage.* $(POWER_SELFTEST_DIR)/period/
+	@if $(call power_summary,$(POWER_SELFTEST_DIR)/period,$(POWER_LIMITS),$(POWER_SELFTEST_DIR)/slow_clock.rpt,\
+	  $(POWER_SELFTEST_DIR)/slow_clock.tsv,); then echo "FAIL selftest: the report passed clk_dac at another period"; exit 1; fi
+	grep '^FAIL clk_dac in the activity at' $(POWER_SELFTEST_DIR)/slow_clock.rpt
 	sed -E 's/,? *$(POWER_DROPPED_MACRO) *= *[0-9.]+//' $(POWER_LIMITS) > $(POWER_SELFTEST_DIR)/limits.toml
 	if grep -q '$(POWER_DROPPED_MACRO)' $(POWER_SELFTEST_DIR)/limits.toml; then echo "$(POWER_DROPPED_MACRO) is still in the limits"; exit 1; fi
 	@if $(call power_summary,$(POWER_TABLES),$(POWER_SELFTEST_DIR)/limits.toml,$(POWER_SELFTEST_DIR)/no_limit.rpt,\
@@ -113,4 +129,5 @@ power-report-selftest:
 	@if $(call power_summary,$(POWER_SELFTEST_DIR)/empty,$(POWER_LIMITS),$(POWER_SELFTEST_DIR)/empty.rpt,\
 	  $(POWER_SELFTEST_DIR)/empty.tsv,); then echo "FAIL selftest: the report passed without session tables"; exit 1; fi
 	grep '^FAIL missing input .*typical.txt' $(POWER_SELFTEST_DIR)/empty.rpt
-	@echo "PASS selftest: the power report fails activity without clock nets, a missing SRAM limit and missing tables"
+	@echo "PASS selftest: the power report fails activity without clock nets, clk_dac at another period," \
+	  "a missing SRAM limit and missing tables"

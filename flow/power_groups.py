@@ -13,6 +13,7 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP|TIEHI|TIELO)")
 FILL = re.compile(r"^(FILLER|DECAP)")
 VT = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 MIN_ANNOTATED_PCT = 95.0
+PERIOD_TOLERANCE = 0.0005
 SUM_TOLERANCE = 0.001
 
 
@@ -132,6 +133,18 @@ def main():
         verdict = "PASS" if share >= MIN_ANNOTATED_PCT else "FAIL"
         lines.append(f"{label} with activity from the window: {annotated:.0f} of {total:.0f} ({share:.2f}%)")
         checks.append(f"{verdict} {label} annotated {share:.2f}% (at least {MIN_ANNOTATED_PCT:.0f}%)")
+
+    # clk_dac as the window's dump runs it, which must be the design's period: a
+    # bench that ran it at another would put every rate of the window off with it
+    dac = summary_value(typical, r"^clk_dac activity (\S+) saif$")
+    if typical and (dac is None or dac[0] <= 0):
+        problems.append("no clk_dac activity from the window's dump in the session's summary")
+    elif dac is not None:
+        period_ns = 2e9 / dac[0]
+        off = abs(period_ns - args.period_ns) / args.period_ns
+        verdict = "PASS" if off <= PERIOD_TOLERANCE else "FAIL"
+        checks.append(f"{verdict} clk_dac in the activity at {period_ns:.4f} ns against the design's "
+                      f"{args.period_ns:.4f} ns ({100 * off:.3f}%, at most {100 * PERIOD_TOLERANCE:.2f}%)")
 
     groups = {group: {"count": 0, "internal": 0.0, "switching": 0.0, "leakage": 0.0, "stated": 0.0}
               for group in GROUPS}

@@ -78,6 +78,27 @@ if {$pins == 0} {
 }
 puts $summary "pins $pins annotated $annotated"
 
+# clk_dac's rate in the window's dump, which the report holds against the
+# design's period: a bench that ran clk_dac at another period puts every rate
+# of the window off by as much. The timer's own reading cannot tell, since it
+# takes the rate of a clock's tree from the constraints.
+set channel [open $::env(POWER_SAIF)]
+set units {s 1 ms 1e-3 us 1e-6 ns 1e-9 ps 1e-12 fs 1e-15}
+set unit ""
+set duration ""
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*\(TIMESCALE\s+(\d+)\s*(s|ms|us|ns|ps|fs)\s*\)} $line -> count name]} {
+    set unit [expr {$count * [dict get $units $name]}]
+  } elseif {[regexp {^\s*\(DURATION\s+(\d+)\s*\)} $line -> duration]} {
+  } elseif {[regexp {^\s*\(clk_dac\s.*\(TC\s+(\d+)\)} $line -> toggles]} {
+    if {$unit ne "" && $duration ne "" && $duration > 0} {
+      puts $summary "clk_dac activity [format %.9g [expr {$toggles / ($duration * $unit)}]] saif"
+    }
+    break
+  }
+}
+close $channel
+
 # clock pins, those with a clock of the func mode on them
 set clock_pins 0
 set clock_annotated 0
