@@ -1,5 +1,5 @@
-# Every failing setup and hold path of one mode at one corner, worst path per
-# endpoint, as JSON for flow/path_classes.py. The design is either a
+# Every setup and hold path of one mode at one corner with less than 50 ps of
+# slack, worst path per endpoint, as JSON for flow/path_classes.py. The design is either a
 # synthesized netlist (LAYOUT_NETLIST, ideal clocks and no wires) or a routed
 # database (LAYOUT_ODB, propagated clocks and extracted wires). The period
 # of clk_dac comes from CLK_DAC_PERIOD_PS, as in the constraints.
@@ -27,7 +27,7 @@ if {[info exists ::env(LAYOUT_NETLIST)]} {
 set report $::env(LAYOUT_REPORT)
 set limit 200000
 foreach delay {max min} {
-  report_checks -path_delay $delay -group_path_count $limit -endpoint_path_count 1 -slack_max 0 \
+  report_checks -path_delay $delay -group_path_count $limit -endpoint_path_count 1 -slack_max 50 \
     -format json > [file rootname $report].$delay.json
 }
 set channel [open $report w]

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Failing paths of one mode and corner, sorted into path classes.
+"""Paths of one mode and corner, sorted into path classes.
 
 Reads the JSON that flow/grade_paths.tcl writes (the worst path of each
-failing endpoint) and prints, for each class, the worst slack, the count of
-failing endpoints, their total negative slack, the share of cell and wire
-delay on the class's worst path, and the threshold voltages of the cells on
-its ten worst paths. Every endpoint must fall into a class: one that does
-not is an error, so that a new register name is never dropped silently.
+endpoint with less than 50 ps of slack) and prints, for each class, the
+worst slack, the count of failing endpoints, their total negative slack, the
+share of cell and wire delay on the class's worst path, and the threshold
+voltages of the cells on its ten worst paths. Every endpoint must fall into
+a class: one that does not is an error, so that a new register name is never
+dropped silently. A class with no path under 50 ps is not listed.
 """
 
 import argparse
@@ -95,24 +96,25 @@ def main():
     if unknown:
         print(f"{len(unknown)} endpoints fall into no class, for example {unknown[:5]}")
         return 1
-    print(f"{'class':34} {'worst ps':>9} {'ends':>6} {'TNS ps':>10} {'cell %':>7} {'wire %':>7}  threshold voltages")
+    print(f"{'class':34} {'worst ps':>9} {'failing':>7} {'TNS ps':>10} {'cell %':>7} {'wire %':>7}  threshold voltages")
     rows = []
     for name, members in by_class.items():
         members.sort(key=lambda check: check["slack"])
         worst = members[0]
         cell, wire = split_delay(worst.get("source_path", []))
         total = cell + wire
-        tns = sum(check["slack"] for check in members) * 1e12
+        failing = [check for check in members if check["slack"] < 0]
+        tns = sum(check["slack"] for check in failing) * 1e12
         vts = Counter()
         for check in members[: args.paths]:
             cells = {point["instance"]: point["cell"] for point in check.get("source_path", []) if point.get("instance")}
             vts.update(vt(cell) for cell in cells.values())
         share = " ".join(f"{key} {100.0 * count / sum(vts.values()):.0f}%" for key, count in vts.most_common())
-        rows.append((worst["slack"] * 1e12, name, len(members), tns,
+        rows.append((worst["slack"] * 1e12, name, len(failing), tns,
                      100.0 * cell / total if total else 0.0, 100.0 * wire / total if total else 0.0, share,
                      worst["startpoint"], worst["endpoint"]))
     for slack, name, count, tns, cell, wire, share, start, end in sorted(rows):
-        print(f"{name:34} {slack:9.1f} {count:6d} {tns:10.1f} {cell:7.0f} {wire:7.0f}  {share}")
+        print(f"{name:34} {slack:9.1f} {count:7d} {tns:10.1f} {cell:7.0f} {wire:7.0f}  {share}")
     print()
     for slack, name, count, tns, cell, wire, share, start, end in sorted(rows):
         print(f"{name}: worst {start} -> {end}")
