@@ -330,6 +330,7 @@ include flow/records.mk
 include flow/power.mk
 include flow/classes.mk
 include tests/arrivals.mk
+include tests/bench_aim.mk
 
 clean:
 	rm -rf $(BUILD)
@@ -339,7 +340,8 @@ FORCE:
 # The whole sign-off run on the final layout, then the project's own checks.
 # Every check runs, and the target fails if any of them failed.
 OWN_CHECKS = report clock-report-selftest check-scan check-scan-selftest check-xprop check-xprop-selftest \
-  lane-skew-report lane-skew-selftest cell-report cell-report-selftest check-floorplan power-report power-report-selftest
+  lane-skew-report lane-skew-selftest cell-report cell-report-selftest check-floorplan power-report power-report-selftest \
+  $(if $(filter-out 941,$(CLK_DAC_PERIOD_PS)),check-bench-aim check-bench-aim-selftest)
 SIGNOFF_RUN_OUT = build/signoff/$(SIGNOFF_NAME)
 ECOS = eco1 eco2
 
