@@ -270,3 +270,131 @@ the layout items.
      - minor
      - The plan gives rows and edges as built.
      - none (text)
+
+Speed grade review
+------------------
+
+The plan's section on the speed grade (plan, Speed grade) was reviewed
+against the specification, the grade's limits and that section alone. The
+review came after the first routed trial of the grade (runs fast1 and
+fast2 of the speed grade's run record), which had been made to test the
+derivation that synthesis at the period closes the classes; the section as
+reviewed did not yet give that trial's figures. The section now answers each
+item below, and the trial's sign-off figures cover most of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Synthesis's estimate met 0.833 ns with 1 ps to spare while the same
+       netlist, with ideal clocks and no wires, missed by 14.2 ps, and
+       release 1.1's ideal netlist missed its own 0.941 ns by 16.8 ps. The
+       closure figures did not share one basis, and layout would start at
+       about 1 ps of margin.
+     - serious
+     - The section says that the estimate counts repair's sizing after
+       placement and the plain timing does not, and judges the grade on
+       the placed and routed database, not on synthesis.
+     - run fast2: register setup +15.7 ps at SS (sign-off), every class
+       +11 ps or more at SS with extracted wires (make path-classes)
+   * - G2
+     - The 42 ps placement gate lets through a class that routing makes
+       worse: release 1.1's encoder loop lost 27.6 ps from synthesis to
+       routing, and its SRAM reads went from 27 to 62 failing endpoints.
+     - serious
+     - The gate is the specification's; the section adds a routed trial
+       that times every class at SS, TT and FF in both modes before the
+       closure stages are judged.
+     - runs fast1 (placed +20.3 ps at SS) and fast2 (every mode and corner
+       passes setup and hold at sign-off)
+   * - G3
+     - The encoder state loop, the largest class, is already 80% SLVT on
+       its worst routed paths, gains nothing from useful skew and had no
+       fallback.
+     - serious
+     - The section names the fallback: the node's odd and forced decode
+       registered one level earlier beside the counts, out of the loop,
+       with the function and 17 stages kept. The trial did not need it.
+     - run fast2: the loop keeps +11.1 ps at SS with extracted wires and
+       +15.7 ps at sign-off
+   * - G4
+     - The SRAM reads rest on a typical-only macro view, and skew taken for
+       them costs the SRAM inputs, which keep only 11 ps.
+     - serious
+     - The section marks their figures as estimates, which carry the 10%
+       derate of the constraints, and gives the address side's 40 ps for
+       useful skew if the reads missed.
+     - run fast2: SRAM reads +11.6 ps at SS; sign-off notes the estimate
+   * - G5
+     - Release 1.1's 3 ps at 0.941 ns cannot lie on a full-cycle path that
+       then misses by 78.8 ps at 0.833 ns; it is the lane window, the
+       thinnest margin, which the section called unchanged.
+     - moderate
+     - The section says that the 3 ps is a lane window and that the
+       register paths keep 29 ps; the trim runs per lane at SS and FF as
+       in the standard flow, and the per-lane skew report states the
+       duty cycle.
+     - run fast2: output setup +2.8 / +2.4 / +2.5 ps and output hold
+       +2.2 / +7.5 / +10.7 ps at SS / TT / FF; the per-lane skew reports
+   * - G6
+     - Hold at FF and the scan_shift mode were taken from release 1.1,
+       while the grade's mapping has more SLVT and shorter paths.
+     - moderate
+     - None in the section: sign-off times hold in both modes at every
+       corner on the grade's own layout.
+     - run fast2: hold +6.8 ps at FF in both modes; the scan shift check
+       through all 16 chains
+   * - G7
+     - TT was not covered, and the lane window's data and clock paths
+       scale differently with corner.
+     - moderate
+     - None: sign-off times TT in both modes, and the trim's binding
+       corners are SS and FF, between which TT lies.
+     - run fast2: output setup +2.4 ps and output hold +7.5 ps at TT
+   * - G8
+     - The bounds that follow the period were not listed; a 0.941 ns bound
+       left in a constraint would be 108 ps loose, and the synchronizers'
+       settling time falls by 108 ps.
+     - moderate
+     - The section lists every constraint that follows the period. The kit
+       gives no settling constant, so no MTBF is computed; every crossing
+       keeps its two-stage synchronizer.
+     - run fast2: recovery +800 ps at SS, the crossings and sdc checks; the
+       grade's plain SDC of each mode and corner
+   * - G9
+     - The testbench at the new period was not planned: the clk_cfg to
+       clk_dac ratio becomes 12.005, and the throughput goal has 0.04% of
+       margin.
+     - moderate
+     - The grade's design description runs every bench test at 0.833 ns.
+       Throughput is two codes a cycle by the bench's own count, so
+       2 / 0.833 = 2.401 GS/s holds exactly.
+     - run fast2: array_rate_gsps 2.401, latency 17, spread 0. The ratio
+       breaks the locked bench's aiming in underflow_edges (listed in the
+       open sign-off items, and the own check check-bench-aim)
+   * - G10
+     - The power estimate scaled all power as switching, and 1.19% x 1.13
+       is 1.34%, not 1.35%.
+     - moderate
+     - The section corrects the figure and reports leakage apart.
+     - run fast2: 99.54 mW at TT, IR drop 1.35% (VDD) and 1.28% (VSS); the
+       power report
+   * - G11
+     - The s_axis budget inside the block falls from 493 to 385 ps.
+     - minor
+     - The section states it; the input alignment registers keep their
+       standard place by the south edge.
+     - run fast2: setup in every mode and corner, port skew 6.5 ps at SS
+   * - G12
+     - The SLVT share and utilization were counted at synthesis, not as
+       sign-off counts them.
+     - minor
+     - None in the section: the cell report counts the routed layout.
+     - run fast2's layout: SLVT 21.2% of logic cells and 10.8% of all
+       standard cells (cell report); 50.5% utilization at the floorplan

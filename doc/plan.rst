@@ -536,3 +536,151 @@ keep-out along every pin edge; pin edges and order as in the standard
 block, with the south groups in order about clk_dac at the centre; signals
 on M1 to M7 and supply pins on M9; every flip-flop outside the reset
 synchronizers on a scan chain with scan_en at its SE pin.
+
+Speed grade
+-----------
+
+The speed grade (fast) is the standard block for a product that runs each
+capacitor array at 2.4 GS/s: clk_dac and the four lane clocks at 0.833 ns
+(1.2 GHz). It keeps the standard outline (217.728 by 136.080 um), pins, pin
+order, SRAMs and floorplan, and the function of release 1.1 bit for bit with
+the latency of 17 cycles, so that one setting of the SoC's predistortion
+feedback receiver serves both grades. clk_rx, clk_cfg and the scan clocks
+keep their periods, and every other target of the specification keeps its
+absolute figure: port budgets, the 35 ps lane window, array setup and hold,
+clock insertion and skew, uncertainty, OCV, SLVT share, IR drop and layers.
+Each encoder node still takes the even and then the odd sample in one cycle.
+
+``make VARIANT=fast`` builds the grade in its own folder. Its period comes
+from the variant's settings, which the flow passes to the constraints of
+each mode as CLK_DAC_PERIOD_PS; the grade's sign-off configuration sets the
+same variable for each mode.
+
+Baseline
+~~~~~~~~
+
+Release 1.1's worst setup slack at 0.941 ns, 3 ps at SS, is a lane window,
+which does not depend on the period; its register paths keep 29 ps. Timed
+at 0.833 ns, its routed database misses setup at SS by 78.8 ps, with 13.6 ns
+of TNS over 524 endpoints, and meets setup at FF (+3.2 ps, a lane window),
+hold at both corners and the whole scan_shift mode. Its synthesized netlist,
+with ideal clocks and no wires, misses by 124.8 ps. The failing endpoints fall into these classes
+(make path-classes on release 1.1's build, worst path of each endpoint):
+
+=============================  ==========================  ==========================  =========================
+Class                          Synthesized, ideal          Routed, extracted           Threshold voltages on the
+                               (worst, endpoints, TNS)     (worst, endpoints, TNS)     ten worst routed paths
+=============================  ==========================  ==========================  =========================
+predistorter interpolation     -124.8 ps, 97, -2.28 ns     -78.8 ps, 106, -2.63 ns     LVT 42%, SLVT 33%
+(stages 3 to 6)
+SRAM reads (droop read into    -72.0 ps, 27, -0.92 ns      -76.7 ps, 62, -1.46 ns      SLVT 73%, LVT 18%
+stage 2, cell-error read into
+stage 14)
+encoder state loop             -48.9 ps, 361, -6.41 ns     -76.5 ps, 354, -9.54 ns     SLVT 80%, LVT 15%
+predistorter round and split   met                         -11.7 ps, 1                 LVT 56%, RVT 27%
+encoder levels                 -11.4 ps, 6                 -0.4 ps, 1                  SLVT 79%, LVT 15%
+table access (counters)        -11.3 ps, 2                 met
+lane outputs                   met                         +3.7 ps                     SLVT
+=============================  ==========================  ==========================  =========================
+
+Cell delay is 99% or more of every failing path; the wires' own delay is
+1% at most. Clock-gate enables, the error adders' masked sum, the SRAM
+inputs and the ports keep 11 ps or more at 0.833 ns.
+
+How each class closes
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's netlist was mapped for 0.941 ns, and synthesis stops speeding
+up a path once its estimate of the layout meets the clock, so the 108 ps
+that the grade takes away fall on every path that was mapped to need most of
+the period. The estimate counts the sizing that repair gives after
+placement, so a plain timing of the netlist with ideal clocks reads lower:
+release 1.1's netlist reads -16.8 ps there at 0.941 ns. The classes are long
+chains of cells, so the means are the mapping itself (adder and multiplier
+structure), threshold voltage and sizing; the wires' delay shows as the
+load of each cell, and placement keeps it as in release 1.1. Synthesized
+against 0.833 ns, the same RTL meets the period by synthesis's layout
+estimate with 1 ps to spare, and with ideal clocks and no wires it leaves
+only two product bits of stage 5 (predistorter interpolation) at -14.2 ps,
+which placement repair sizes:
+
+=============================  ===========================  ===============================================
+Class                          Synthesized at 0.833 ns      How it closes
+=============================  ===========================  ===============================================
+predistorter interpolation     -14.2 ps, 2 endpoints        faster multiplier and adder structures, SLVT on
+                                                            the product trees, sizing in placement repair
+SRAM reads                     +19.8 ps                     SLVT on the corner differences and the masked
+                                                            sum's first half
+encoder state loop             more than +50 ps             SLVT and a flatter mapping of the two-sample
+                                                            update
+predistorter round and split,  more than +50 ps             mapping
+encoder levels, table access
+=============================  ===========================  ===============================================
+
+The cost is threshold voltage and a little area. SLVT cells rise from 13.5%
+to 20.2% of the synthesized cells, the synthesized area from 14,319 to
+14,373 um2 (+0.4%) and the cell count by 187. The SLVT share counted by the
+cell report is expected near 21% of the logic cells, against the
+specification's 32% of instances. The floorplan stays the standard one: the
+cells fill 50.5% of the core at the floorplan, and the placer's density and
+the standard channels are kept. Useful skew is not needed and not used, so
+the clk_dac tree keeps the standard block's balance, about 30 ps of skew at
+SS against the 80 ps allowed. No class needs a change of RTL, so the grade's
+sources are release 1.1's tree, and the encoder nodes keep their two-sample
+update in one cycle. The SRAM reads carry the macros' typical
+delays with the 10% derate of section Memories, so their figures are
+estimates.
+
+A class that misses after the clock tree by more than repair can recover
+would be met as follows, keeping the function and the 17 stages. The
+predistorter moves logic between its stages 3 to 6 (the partial products of
+stage 3 into stage 4's adders). The encoder node decodes its inputs one
+stage earlier: whether each count is odd and whether it is forced depends
+only on the count, which the level above computes, so registering those four
+bits beside the counts takes the decode out of the two-sample state loop.
+The droop read takes useful skew from the address side, which keeps 40 ps
+at 0.833 ns.
+
+The grade is judged at placement before any routing: the placed design at SS
+with scan flip-flops, clock gates, OCV and uncertainty must be within 5% of
+the period (42 ps) of setup, and global routing must leave no overflow.
+Because release 1.1's classes lost up to 28 ps from synthesis to routing, a
+routed trial then times every class at SS, TT and FF in both modes before
+the grade's closure stages are judged.
+
+The constraints that follow the period are clk_dac and the lane clocks, the
+lane clock pins' setup checks, the clk_dac scan ports' budget in func (40%
+of the period), and the one-period bounds on the two reset inputs and on
+the crossings between clk_cfg and clk_dac in both modes. The s_axis budget
+keeps its absolute 420 ps, which leaves 385 ps inside the block in place of
+493 ps.
+
+Lane window and array timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane window is absolute: each data bit within 35 ps of its lane clock's
+half-period point, so the budget of section Lane window holds unchanged.
+The data path D and the forwarding path C do not depend on the period, and
+the forwarding chains are trimmed per lane on the routed block at SS and FF
+as in the standard flow. The lane clock band stays 15 to 135 ps after the
+mean clk_dac arrival. The half-period point moves from 470.6 to 416.5 ps,
+so the array's own setup has 416.5 - 35 - 70 = 311.5 ps to spare and its
+hold 331.5 ps, less the duty-cycle error of the forwarding chain.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The SRAMs are read on every live cycle, so their stated power scales with
+the clock to 5.65 mW (cell error) and 3.39 mW (droop), 36.2 mW for the
+eight. The logic's switching and internal power scale by 0.941 / 0.833 =
+1.13, and the leakage grows with the SLVT share. From release 1.1's
+88.53 mW the grade is expected near 100 mW on the workload at TT, and the
+static IR drop near 1.19% x 1.13 = 1.34% per rail, within the 2% allowed,
+on the standard grid. Leakage is small beside these (0.53 mW at SS in
+release 1.2) and is reported apart by threshold voltage. The power workload runs the bench at the grade's
+period, so activity and throughput are those of 1.2 GHz.
+
+Floorplan targets
+~~~~~~~~~~~~~~~~~
+
+The floorplan check holds the grade to the standard block's targets.
