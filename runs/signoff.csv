@@ -83,3 +83,24 @@ rfdac_eco2,setup_slack_ns,0.002996
 rfdac_eco2,synth_cells,39215
 rfdac_eco2,timed_endpoints,32132
 rfdac_eco2,wire_length_um,338884
+rfdac_fast,array_rate_gsps,2.40096
+rfdac_fast,bench_array_samples_per_cycle,2
+rfdac_fast,bench_clip_rate,0.1802
+rfdac_fast,bench_latency_cycles,17
+rfdac_fast,bench_stream_end_ns,76786.2
+rfdac_fast,bench_stream_start_ns,75106.1
+rfdac_fast,cell_area_um2,6611.13
+rfdac_fast,core_area_um2,28868.9
+rfdac_fast,die_area_um2,29628.4
+rfdac_fast,excepted_endpoints,1744
+rfdac_fast,exceptions,12
+rfdac_fast,hold_slack_ns,0.002171
+rfdac_fast,latency_spread_cycles,0
+rfdac_fast,max_delays_ns,0.833
+rfdac_fast,multicycles,-1
+rfdac_fast,period_ns,0.833
+rfdac_fast,power_mw,99.5407
+rfdac_fast,setup_slack_ns,0.002358
+rfdac_fast,synth_cells,39483
+rfdac_fast,timed_endpoints,32132
+rfdac_fast,wire_length_um,327465
