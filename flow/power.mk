@@ -7,7 +7,10 @@ POWER_TABLES = $(POWER_DIR)/sessions
 POWER_FAILED = $(POWER_DIR)/failed_steps.txt
 POWER_NETLIST = $(FINAL_DIR)/$(DESIGN_TOP).v
 POWER_ODB = $(RESULTS)/6_final.odb
-POWER_LIMITS ?= signoff/$(DESIGN_TOP).limits.toml
+# the limits that the layout's sign-off configuration includes, whose SRAM
+# power a speed grade scales with its clock
+POWER_LIMITS ?= $(or $(shell sed -n 's/^include *= *"\(.*\)"$$/\1/p' $(SIGNOFF_CONFIG)),\
+  $(error no include line in $(SIGNOFF_CONFIG)))
 POWER_HARNESS = flow/power_activity.cpp
 POWER_SIM_LIMIT_S = 900
 
