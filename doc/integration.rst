@@ -17,6 +17,10 @@ derivative) pass sign-off under the release bars, and their views are the
 signed-off ones. Release 1.2 meets every target of the specification, but
 its release run fails on the power goal that the release set itself
 (86.9 mW, measured 88.13 mW), so its views are checked but not signed off.
+Release 1.4, the speed grade (section Speed grade), meets every timing,
+electrical and physical target at 0.833 ns and its views pass their check,
+but its sign-off stays open on the locked testbench's miss at that period,
+so its views are checked but not signed off.
 
 Release 1.2 is a power recovery on the layout of release 1.1: cells with
 slack to spare took a higher threshold voltage or a smaller drive in the
@@ -144,6 +148,38 @@ Both footprints carry the cell name rfdac, since the function and ports are
 the same, so one SoC netlist can hold only one of them. They are told apart
 by the abstract's SIZE line (193.536 BY 120.960 against 217.728 BY 136.080)
 and the GDS's bounding box, and by the folder that the views come from.
+
+Speed grade
+-----------
+
+Release 1.4 is the speed grade fast: the standard block with clk_dac at
+0.833 ns (1.2 GHz), so that each capacitor array runs at 2.4 GS/s. It
+shares with release 1.1 the function bit for bit, the latency of 17 clk_dac
+cycles from the input register to the pins, the ports, the outline of
+217.728 by 136.080 um, the SRAMs, the supply pins and every pin's edge,
+layer and position (the PINS section of the final DEF, run fast4, equals
+release 1.1's), so one SoC setting of the predistortion feedback receiver
+serves both grades in cycles; in time the latency is 14.2 ns against
+16.0 ns. clk_rx, clk_cfg and the scan clocks keep their periods, and the
+port budgets, the lane window of 35 ps about each lane clock's falling
+edge, the array's setup of 70 ps and hold of 50 ps, and the limits on lane
+spread, clock insertion and skew keep their absolute figures; the lane
+clock's half period is 416.5 ps.
+
+Every view of the grade differs from the standard block's: it is a layout
+of its own, synthesized against 0.833 ns, with its own netlist, GDS,
+parasitics, timing views at SS and FF, per-lane skew reports and scan chain
+order (``build/fast/scan_chains.tsv``). The abstract has the same SIZE and
+pins but its own obstructions. The plain SDC of each mode and corner gives
+clk_dac and the lane clocks a period of 833 ps, and the grade is told apart
+by that period, by the folder that its views come from
+(``build/fast/views/``, written by ``make VARIANT=fast views`` with the
+standard file names and checked by ``make VARIANT=fast check-views``), and
+by its GDS's content; both grades carry the cell name rfdac, so one SoC
+netlist can hold only one of them. The grade takes 99.54 mW on the sign-off
+workload at TT at 1.2 GHz, 36.16 mW of it the SRAMs' stated power scaled to
+the clock, and its static IR drop is 1.35% on VDD and 1.28% on VSS (runs
+fast4 and fast3), against 88.13 mW and 1.19% for the standard block.
 
 Views
 -----

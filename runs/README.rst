@@ -382,6 +382,97 @@ last column gives the paths and the diagnosis.
      - 6,527.5 um2
      - ``signoff run signoff/rfdac_compact.toml --release``: SIGNOFF PASS,
        29 checks, the record within its bounds (2026-12-22-compact)
+   * - baseline-fast
+     - release 1.1's synthesized netlist and final database (DEF 1ae5e81a)
+       timed at 0.833 ns, ``make VARIANT=fast path-classes
+       CLASS_BUILD=build/eco1``
+     - timing only
+     - -78.8 ps (routed), -124.8 ps (synthesized, ideal clocks)
+     - -13.6 ns over 524 endpoints (routed)
+     - +2.9 ps
+     - n/a
+     - n/a
+     - n/a
+     - the predistorter's interpolation, the SRAM reads and the encoder
+       state loop each miss by about 77 ps routed (2026-12-22-speed-grade)
+   * - fast1
+     - release 1.1's tree synthesized at 0.833 ns, standard floorplan and
+       flow
+     - GDS
+     - +20.3 ps (placed), +3.7 ps (route gate; +2.7 ps at FF)
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - sign-off's slack and electrical checks pass (2026-12-22-speed-grade)
+   * - fast2
+     - fast1's layout, the whole sign-off run
+     - GDS
+     - +2.4 ps (sign-off)
+     - 0
+     - +2.2 ps (sign-off)
+     - 0
+     - pass
+     - n/a
+     - SIGNOFF FAIL on the locked bench's underflow_edges at 0.833 ns in the
+       bench, coverage, mutants and gatesim runs (2026-12-22-speed-grade)
+   * - fast3
+     - the flow with the clk_dac scan-port budget made exact, the same
+       layout, ``--record``
+     - GDS
+     - +2.4 ps (sign-off)
+     - 0
+     - +2.2 ps (sign-off)
+     - 0
+     - pass
+     - 6,611.1 um2
+     - SIGNOFF OPEN with 24 checks passed and the bench's miss listed; every
+       own check passed (2026-12-22-speed-grade)
+   * - fast4
+     - clean clone of commit 6600592, ``make VARIANT=fast signoff-layout``
+     - GDS
+     - +2.4 ps (sign-off)
+     - 0
+     - +2.2 ps (sign-off)
+     - 0
+     - pass
+     - 6,611.1 um2
+     - final DEF equal to fast3's (26ff87d0); SIGNOFF OPEN with 25 checks
+       passed, bench, coverage, mutants and gatesim open on the listed miss;
+       every own check passed; the views written from it passed their check
+       (2026-12-22-speed-grade)
+   * - release-1.4
+     - the layout of run fast4, after ``make VARIANT=fast views``
+     - GDS
+     - +2.4 ps (sign-off)
+     - 0
+     - +2.2 ps (sign-off)
+     - 0
+     - pass
+     - 6,611.1 um2
+     - ``signoff run signoff/rfdac_fast.toml --release``: SIGNOFF FAIL, 25
+       checks passed, bench, coverage, mutants and gatesim failed on the
+       listed miss (2026-12-22-speed-grade)
+   * - full12
+     - clean clone of commit 6600592, releases 1.0 to 1.4
+     - GDS
+     - +3.0 ps (sign-off, releases 1.0 to 1.2), +2.5 ps (compact), +2.4 ps
+       (fast)
+     - 0
+     - +2.4 ps (sign-off, releases 1.0 to 1.2), +2.5 ps (compact), +2.2 ps
+       (fast)
+     - 0
+     - pass
+     - n/a
+     - ``make signoff`` ends well in 131 min (beside fast4 and CI): SIGNOFF
+       PASS for release 1.0 (29 checks), eco1 (30
+       checks) and compact (29 checks), SIGNOFF OPEN for eco2 (29 checks
+       passed, the power goal open) and for fast (25 checks passed, the
+       bench's miss listed); every own check passed on all five layouts but
+       eco1's clock arrivals, its listed miss; the final DEFs of releases 1.0
+       to 1.3 equal full11's byte for byte, and the grade's equals fast4's
+       (2026-12-22-speed-grade)
 
 The excerpts of release 1.3, the compact derivative, are
 ``signoff-compact.txt``, ``paths-compact.txt``, ``lane-skew-compact.txt``,
@@ -389,6 +480,12 @@ The excerpts of release 1.3, the compact derivative, are
 VARIANT=compact records RECORD_NAME=compact`` on the layout of run compact,
 the layout picture ``layout-compact.png``, and ``signoff-release-1.3.txt``
 from the release run.
+
+The excerpts of release 1.4, the speed grade, are ``signoff-fast.txt``,
+``paths-fast.txt``, ``lane-skew-fast.txt``, ``power-fast.txt`` and the
+picture ``units-fast.png``, from ``make VARIANT=fast records
+RECORD_NAME=fast`` on the layout of run fast4, the layout picture
+``layout-fast.png``, and ``signoff-release-1.4.txt`` from the release run.
 
 The excerpts of release 1.2 are ``signoff-eco2.txt``, ``paths-eco2.txt``,
 ``lane-skew-eco2.txt``, the picture ``eco2-area.png`` and ``power-eco2.txt``

@@ -1,0 +1,562 @@
+Blueberry-RFDAC release notes
+=============================
+
+One section per release, newest first: what the release adds, its figures
+with the runs that made them, and what stays open. Runs are named as in the
+table of runs (Runs), which gives each run's build, stage and outcome. The
+README (Blueberry-RFDAC, sections Which releases are signed off and Targets
+and results) says which releases are signed off and sets the
+specification's targets against each layout's results. Each section ends
+with a table of where the release's build, configuration and records are.
+
+Release 1.4: the speed grade
+----------------------------
+
+Release 1.4 adds a speed grade, fast, for a SoC that runs each capacitor
+array at 2.4 GS/s: the standard block at a clk_dac period of 0.833 ns
+(1.2 GHz), in the standard outline with the same pins, SRAMs and pin
+order, and the function and latency (17 cycles) of release 1.1. clk_rx,
+clk_cfg and the scan clocks keep their periods, and every other target
+keeps its absolute figure. ``make VARIANT=fast final`` builds it from
+release 1.1's tree, synthesized against the grade's period, with the
+standard flow's scripts; the period comes from the variant's settings and
+reaches each mode's SDC as a variable. The plan's section Speed grade
+derives how each path class closes from a baseline of release 1.1 at
+0.833 ns (routed -78.8 ps at SS over 524 endpoints), and its review is the
+design review's section Speed grade review (findings G1 to G12). The first
+placed and routed trial (run fast1) was made before that review; the review
+asked for no change to it. No RTL change was needed: synthesis against the
+period, with SLVT on 20.2% of the synthesized cells against 13.5%, closed
+every class, and the layout closed with the standard flow's stages. The
+attempts and each class's slack before and after are in the run record
+Speed grade at 0.833 ns.
+
+.. figure:: ../runs/layout-fast.png
+   :alt: routed layout of the speed grade
+   :width: 400
+
+   The routed layout of the speed grade.
+
+================================  ======================  ======================
+Figure                            Standard block          Speed grade
+                                  (release 1.2, run       (release 1.4, run
+                                  full9)                  fast4)
+================================  ======================  ======================
+clk_dac period                    0.941 ns                0.833 ns
+array rate                        2.125 GS/s              2.401 GS/s
+utilization at the floorplan      50.4%                   50.5%
+utilization routed                54.0%                   54.5%
+setup, func, SS / TT / FF         +3.6 / +3.0 / +3.0 ps   +2.8 / +2.4 / +2.5 ps
+hold, func, SS / TT / FF          +2.4 / +7.5 / +8.1 ps   +2.2 / +7.5 / +6.8 ps
+setup, scan_shift, SS / FF        +270 / +621 ps          +115 / +474 ps
+hold, scan_shift, SS / FF         +25.6 / +8.1 ps         +21.2 / +6.8 ps
+lane windows, worst bit, SS / FF  2.9 / 3.2 ps            2.9 / 2.6 ps
+lane clock spread, SS / FF        3.8 / 3.8 ps            3.3 / 3.5 ps
+clk_dac insertion, SS / FF        216.9 / 132.4 ps        211.5 / 136.4 ps
+clk_dac skew, SS / FF             29.8 / 21.1 ps          32.8 / 31.6 ps
+static IR drop, VDD               1.19%                   1.35%
+power on the workload, TT         88.13 mW                99.54 mW
+SLVT share of logic cells         14.0%                   21.2%
+logic cells                       45,822                  45,670
+================================  ======================  ======================
+
+The grade's figures come from run fast4, ``make VARIANT=fast
+signoff-layout`` on a clean checkout of commit 6600592, whose final DEF
+equals that of the grade's working build (md5 26ff87d0, runs fast1 to
+fast3). Slacks are sign-off's, lane and clock figures the project's own
+reports', and the SLVT share the cell report's. Power is taken on the
+sign-off workload at 0.833 ns, with the stated SRAM power scaled to the
+clock (36.16 mW of the 99.54 mW); the power report reads 99.96 mW, 0.42%
+over sign-off, as on the other layouts, from the router's extraction.
+
+Sign-off of the grade stays open. The locked testbench's test
+underflow_edges fails at 0.833 ns with two errors: after two clk_dac reset
+scripts, the register-port events that it aims at a clk_cfg edge fall after
+the end of its 400-beat tail, because at this period a clk_cfg edge moves
+only 4 ps against clk_dac. Every beat it compares matches, and the test
+passes at 0.830 and 0.840 ns. The bench is locked, so the miss is listed
+among the open sign-off items for the bench, coverage, mutants and
+gate-level runs of the grade, and the own check ``check-bench-aim`` runs the
+test at 0.833, 0.830 and 0.840 ns. Run fast4 gave SIGNOFF OPEN with 25
+checks passed and bench, coverage, mutants and gatesim open; the grade's
+release run (run release-1.4, ``signoff run signoff/rfdac_fast.toml
+--release``) fails on the same items, which the release bars do not let
+stand open. Every other check and every own check passed, and the grade's
+views passed their check.
+
+``make signoff`` on a clean checkout of commit 6600592 (run full12, 131
+min, with the grade's own build and CI running beside it) rebuilt releases
+1.0 to 1.3 and the grade: their final DEFs equal run full11's byte for byte
+(89b52d44, 1ae5e81a, 99f71df8, d63f414b) and the grade's equals run
+fast4's (26ff87d0). It gave SIGNOFF PASS for releases 1.0 and 1.1 and the
+compact derivative, SIGNOFF OPEN for release 1.2 on its power goal alone
+and for the grade on the bench's listed miss, and every own check passed on
+all five layouts but release 1.1's clock arrival comparison, its listed
+miss; make ended well.
+
+Also in this release: the power report takes the SRAM power from the
+limits that the layout's sign-off configuration includes, its activity
+run keeps the bench's timescale (before, the kit's cell models gave it a
+10 ps step and clk_dac ran at 0.940 ns), and it checks clk_dac's period in
+the activity against the design's. On the compact derivative the
+report's 0.45% over sign-off is the router's extraction (53.28 pF of net
+capacitance against sign-off's 49.02 pF) but for 0.01 mW.
+
+Open in release 1.4:
+
+- The grade is not signed off: the locked bench's underflow_edges misses at
+  0.833 ns as above, and no mutant is judged at that period.
+- The lane windows keep 2.9 ps at SS and 2.6 ps at FF, as in the other
+  layouts.
+- Sign-off's drc checks a draw of 62 of the grade's 308 windows.
+- The open items of the earlier releases below still stand.
+
+=======================  =====================================================
+Release 1.4              Where
+=======================  =====================================================
+build                    ``make VARIANT=fast final`` into ``build/fast``, with
+                         the variant's settings in ``flow/variant.tcl``
+sign-off configuration   ``signoff/rfdac_fast.toml``, with the grade's limits
+run record               Speed grade at 0.833 ns
+excerpts                 ``runs/paths-fast.txt``, ``runs/signoff-fast.txt``,
+                         ``runs/lane-skew-fast.txt``, ``runs/power-fast.txt``
+pictures                 ``runs/layout-fast.png``, ``runs/units-fast.png``
+=======================  =====================================================
+
+Release 1.3: the compact derivative
+-----------------------------------
+
+Release 1.3 adds a compact derivative of the block for a smaller slot: the
+function of release 1.1, synthesized afresh, in a die of 193.536 by
+120.960 um (23,410 um2, 79.0% of release 1.0 and within the 23,700 um2 asked
+for), with the same 1.6:1 shape, pin edges and pin order. The plan's bands
+do not fit that height, so the derivative has a floorplan of its own (the
+plan, Blueberry-RFDAC plan, section Compact derivative): the droop SRAMs
+stand on the south edge and the cell-error SRAMs under the north strip,
+each lane pair's pin edges facing each other across the pair's logic, and
+the encoders run through the middle band between them. ``make
+VARIANT=compact final`` builds it with the standard flow's scripts and the
+variant's settings. The section was reviewed before layout work (Design
+review, section Compact derivative review), and the four floorplans tried
+are in the run record Compact derivative floorplans.
+
+.. figure:: ../runs/layout-compact.png
+   :alt: routed layout of the compact derivative
+   :width: 400
+
+   The routed layout of the compact derivative.
+
+.. figure:: ../runs/units-compact.png
+   :alt: placement of the compact derivative by unit
+   :width: 400
+
+   The placement of the compact derivative with each unit in its own
+   colour, beside its routed layout.
+
+The derivative beside the standard block as release 1.2 has it:
+
+================================  ======================  ======================
+Figure                            Standard block          Compact derivative
+                                  (release 1.2, run       (release 1.3, run
+                                  full9)                  compact)
+================================  ======================  ======================
+die                               217.728 x 136.080 um,   193.536 x 120.960 um,
+                                  29,628 um2              23,410 um2
+utilization at the floorplan      50.4%                   63.9%
+utilization routed                54.0%                   68.4%
+setup, func, SS / FF              +3.6 / +3.0 ps          +2.8 / +2.6 ps
+hold, func, SS / FF               +2.4 / +8.1 ps          +2.5 / +4.9 ps
+setup, scan_shift, SS / FF        +270 / +621 ps          +187 / +563 ps
+hold, scan_shift, SS / FF         +25.6 / +8.1 ps         +23.6 / +4.9 ps
+lane windows, worst bit, SS / FF  2.9 / 3.2 ps            2.9 / 2.7 ps
+lane clock spread, SS / FF        3.8 / 3.8 ps            2.3 / 2.7 ps
+clk_dac insertion, SS / FF        216.9 / 132.4 ps        201.0 / 123.0 ps
+clk_dac skew, SS / FF             29.8 / 21.1 ps          34.5 / 21.2 ps
+clk_rx insertion, SS / FF         147.0 / 98.4 ps         149.3 / 99.6 ps
+static IR drop, VDD / VSS         1.19 / 1.13%            1.09 / 1.07%
+power on the workload, TT         88.13 mW                88.01 mW
+SLVT share of logic cells         14.0%                   15.0%
+logic cells                       45,822                  45,121
+================================  ======================  ======================
+
+Utilization counts the synthesized cells and the SRAMs at the floorplan,
+and sign-off's cell area and the SRAMs routed; logic cells leave out taps
+and fill. Slacks are sign-off's worst per mode and corner (the path
+excerpts of both layouts), lane figures come from the per-lane skew report
+and clock figures from the project's clock report (``make report``), IR
+drop and power from sign-off, and the SLVT share and cell counts from the
+cell report. The compact figures are of run compact, the working build of
+commit b963c42, whose final DEF run full11 rebuilt byte for byte; the
+standard block's are of run full9.
+
+The derivative's own sign-off configuration adds goals of 23,700 um2 for
+the die and 88.53 mW for power (release 1.1's, with release 1.2's 88.13 mW
+as the aim). Its function is checked by the same testbench runs on release
+1.1's tree, and its own checks are those of every layout: clock reports,
+scan shift through every chain, the four-state simulation, the per-lane
+skew report at SS and FF, the cell report, the power report and the
+floorplan check, which holds it to the derivative's own floorplan targets
+(Blueberry-RFDAC plan, section Floorplan targets).
+
+Release 1.3 is commit 8e63299; the commits after it that record the release
+change only documents and run records. ``make signoff`` from a clean
+checkout of that commit (run full11, 91 min) rebuilt releases 1.0, 1.1 and
+1.2 and the derivative and gave SIGNOFF PASS for release 1.0 (29 checks),
+release 1.1 (30 checks) and the derivative (29 checks), and SIGNOFF OPEN for
+release 1.2 (29 checks passed) on its power goal alone, and make ended well.
+Every own check passed on all four layouts, but the clock arrival
+comparison of release 1.1, its listed miss. The final DEFs of releases 1.0,
+1.1 and 1.2 equal those of run full9 byte for byte (md5 89b52d44, 1ae5e81a
+and 99f71df8), and the derivative's equals the working build's (d63f414b),
+whose views passed their check and whose release run (run release-1.3,
+``signoff run signoff/rfdac_compact.toml --release``) gave SIGNOFF PASS
+with 29 checks.
+
+Closed in this release: the derivative's outline, floorplan, layout,
+sign-off, views and release run; the per-register clock arrival check in
+the own checks of every ECO, with release 1.1's miss listed; and the
+statement of which releases are signed off (README, section Which releases
+are signed off).
+
+Open in release 1.3, and written down in the run records:
+
+- The lane windows keep 2.9 ps at SS and 2.7 ps at FF on the derivative,
+  short of the 5 ps aimed at, as in the standard block.
+- Sign-off's drc checks a draw of 52 of the derivative's 260 windows; two
+  more draws passed, and their union was not counted.
+- The power report reads 88.41 mW on the derivative, 0.45% over sign-off's
+  88.01 mW, in switching power, as on the standard block; it was not
+  traced.
+- The review's alternative floorplan, with the cell-error SRAMs stacked in
+  columns at the die's edges, was not tried.
+- The open items of the earlier releases below still stand.
+
+=======================  =====================================================
+Release 1.3              Where
+=======================  =====================================================
+build                    ``make VARIANT=compact final`` into ``build/compact``,
+                         with the variant's settings in ``flow/variant.tcl``
+sign-off configuration   ``signoff/rfdac_compact.toml``
+run record               ``runs/2026-12-22-compact.rst``
+excerpts                 ``runs/paths-compact.txt``,
+                         ``runs/signoff-release-1.3.txt`` (run release-1.3)
+pictures                 ``runs/layout-compact.png``, ``runs/units-compact.png``
+=======================  =====================================================
+
+Release 1.2: power recovery
+---------------------------
+
+Release 1.2 is a power recovery on the routed layout of release 1.1, with
+the function, ports, pins, outline, clock trees and lane outputs of release
+1.1. ``make ECO=eco2 recover`` measures each cell's slack in both modes at
+SS, TT and FF, and swaps 9,602 cells that have slack to spare for their twin
+at a higher threshold voltage (6,254) or at a smaller drive (3,348), in the
+place they had. A change is kept only where every path through the cell
+keeps 5% of its clock's period of setup slack at SS and hold slack of 10 ps
+or what it had at every corner, and only nets that lie clear of every clock
+wire were routed again (2,370), so every register's clock arrival is within
+0.03 ps of release 1.1's. The run record (ECO eco2: power recovery on the
+routed layout of release 1.1 (release 1.2)) gives the power breakdown
+before and after, the candidates and guards, what each class saved, the
+attempts and what failed on the way.
+
+.. figure:: ../runs/eco2-area.png
+   :alt: cells that the power recovery changed
+   :width: 400
+
+   The cells that the power recovery of release 1.2 changed. The README's
+   picture is the routed layout of release 1.2.
+
+Release 1.2 is commit 9569f32. ``make signoff`` from a clean checkout of
+commit b756c65 (run full9), whose stages, checks and sign-off
+configurations 9569f32 keeps, rebuilt releases 1.0 and 1.1 and the
+recovery, gave SIGNOFF PASS for release 1.0 (29 checks) and for release 1.1
+(30 checks), and SIGNOFF OPEN for release 1.2 (29 checks passed), whose one
+open item is the power goal. Every own check passed on all three layouts.
+The commits after b756c65 change the CI step of the function checks, the
+record scripts, the bound target and the pending row's wording. ``make
+ECO=eco2 views``, on a working build whose three final DEFs equal those of
+full9 byte for byte, wrote the views of release 1.2 into
+``build/eco2/views/`` from the recovery's layout, and their check (``make
+ECO=eco2 check-views``) passed. ``signoff run signoff/rfdac_eco2.toml
+--release`` (run release-1.2) gave SIGNOFF FAIL, with 29 checks passed and
+goals failed on the power goal alone, which the release bars do not let
+stand open.
+
+=====================================  ============  ============
+Power on the sign-off workload, TT     Release 1.1   Release 1.2
+=====================================  ============  ============
+sign-off ``power_mw``                  88.53 mW      88.13 mW
+power report, logic only               31.94 mW      31.54 mW
+leakage of the logic at SS             0.655 mW      0.534 mW
+SLVT share of logic cells              19.2%         14.0%
+=====================================  ============  ============
+
+Release 1.2's figures are of run full9: its whole sign-off run of the
+recovery's configuration, the testbench inside it, and the project's own
+reports on its layout (``make ECO=eco2 report``, ``lane-skew-report``,
+``cell-report``, ``power-report``). Release 1.1's sign-off power and
+SLVT share are of run full8; its power report and leakage figures are the
+power report's on release 1.1's layout, as the run record of release 1.2
+gives them (section Candidates and changes). With fill and taps counted,
+the SLVT share is 9.4% in release 1.2 and 9.9% in release 1.1, the
+release's bound. Of release 1.2's 88.13 mW, 56.9 mW is the SRAMs'.
+
+The recovery's own figures, of run full9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Source
+   * - cells added, removed, resized, moved
+     - 0, 0, 15,807, 0 at most (set from its candidates)
+     - 0, 0, 9,602, 0
+     - sign-off frozen and goals
+   * - nets routed again
+     - 5,547 at most
+     - 2,370, none within 0.25 um of a clock wire
+     - sign-off frozen and goals
+   * - guards of each changed cell
+     - setup at SS 5% of the period, hold 10 ps or the start's
+     - kept by all 9,602
+     - own guard check in ``make ECO=eco2 recover``
+   * - worst slack, lane and clock figures against release 1.1
+     - 0.5 ps
+     - 0.0 ps (worst slack and clock reports), 0.1 ps (lane reports)
+     - own comparison (``make ECO=eco2 check-eco-unchanged``)
+   * - each register's clock arrival against release 1.1
+     - 0.5 ps
+     - 0.03 ps at SS, 0.02 ps at FF, 7,075 clock pins
+     - own comparison (``make ECO=eco2 check-eco-arrivals``)
+   * - power, workload at TT
+     - 86.9 mW at most (the release's own goal, a twentieth of the logic
+       power)
+     - 88.13 mW: missed, listed among the open sign-off items
+     - sign-off power, goals
+
+Closed in this release: the power report by group and kind (``make
+power-report``), the recovery stage with its guards and their check, the
+per-register clock arrival check against the layout an ECO starts from
+(``make ECO=eco2 check-eco-arrivals``), and a layout whose worst setup and
+hold slack in each mode and corner, lane and clock reports and clock
+arrivals equal release 1.1's within 0.1 ps.
+
+Open: the release's power goal of 86.9 mW, a twentieth of the logic power,
+is missed by 1.2 mW and stands among the open sign-off items. The classes
+of change that the release allows could give 1.85 mW only with no timing
+guard at all; the timing guards leave about 1.0 mW, and keeping every clock
+net's neighbours as they were leaves 0.40 mW. Buffers that repair no longer
+needs were not removed. The open items of release 1.1 below still stand.
+The same check of clock arrivals on release 1.1 against release 1.0 finds
+207 registers moved by more than 0.5 ps at SS (0.92 ps at most), near the
+ECO of that release, which its own comparison of report lines did not show
+(``make ECO=eco1 check-eco-arrivals``; see release 1.1 below).
+
+Release 1.1 builds with ``make ECO=eco1 final`` into ``build/eco1`` and
+release 1.0 with ``make final`` into ``build/rfdac``, and ``make ECO=eco2
+final`` builds both before the recovery.
+
+=======================  =====================================================
+Release 1.2              Where
+=======================  =====================================================
+build                    ``make ECO=eco2 recover`` into ``build/eco2``
+sign-off configuration   ``signoff/rfdac_eco2.toml``
+run record               ``runs/2026-12-22-eco2.rst``
+excerpts                 ``runs/signoff-eco2.txt`` (run full9),
+                         ``runs/paths-eco2.txt``, ``runs/lane-skew-eco2.txt``,
+                         ``runs/signoff-release-1.2.txt`` (run release-1.2)
+open item                ``rfdac_eco2:goals:power_mw`` in ``tb/pending``
+pictures                 ``runs/layout.png``, ``runs/eco2-area.png``
+=======================  =====================================================
+
+Release 1.1: an underflow repeats the beat before
+-------------------------------------------------
+
+Release 1.1 changes one function: an underflow, a beat with s_axis_tvalid
+low, repeats the beat that entered the chain in the cycle before, where
+release 1.0 gave four zero samples (the Blueberry-RFDAC interface, section
+Sample stream). The change was reviewed before its layout work (Design
+review, section Release 1.1 change review) and is a functional ECO on the
+routed database of release 1.0: the RTL, model and testbench change is a
+patch, which make applies to a copy of the released tree, and ``make
+ECO=eco1 eco`` copies the new fan-in cones of the 88 changed endpoints into
+the released database, removes the 118 cells that then drive nothing and
+routes the touched nets again. Cells kept from release 1.0 keep their place
+and size, and the ports, pins, outline and clock trees are those of release
+1.0. The run record (ECO eco1: an underflow repeats the beat before
+(release 1.1)) gives the cone, the figures and what failed on the way.
+
+.. figure:: ../runs/eco1-area.png
+   :alt: cells that the ECO of release 1.1 added and removed
+   :width: 400
+
+   The cells that the ECO of release 1.1 added and removed.
+
+Release 1.1 is commit 6fd8a3a. From a clean checkout, ``make signoff`` on
+that commit (run full8) rebuilt release 1.0 and the ECO and gave SIGNOFF
+PASS for both configurations, and every own check passed on both layouts.
+``make ECO=eco1 views`` wrote the views of release 1.1 into
+``build/eco1/views/`` and its check passed, and ``signoff run
+signoff/rfdac_eco1.toml --release`` (run release-1.1) gave SIGNOFF PASS
+with the release bars, with no sign-off item pending.
+
+The ECO's figures, of run full8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Source
+   * - cells added, removed, resized, moved
+     - 145, 183, 0, 0 at most (set from the change's cones)
+     - 135, 118, 0, 0
+     - sign-off frozen and goals
+   * - nets routed again
+     - 502 at most
+     - 468, no clock or lane net among them
+     - sign-off frozen and goals
+   * - lane and clock figures against release 1.0
+     -
+     - within 0.2 and 0.3 ps of release 1.0's; the lane clocks move by
+       0.2 ps at most
+     - own comparison
+   * - hold at FF
+     - no negative slack
+     - +8.2 ps
+     - sign-off slack
+   * - power, workload at TT
+     -
+     - 88.53 mW
+     - sign-off power
+   * - SLVT share
+     - 32% of instances at most
+     - 19.2% of logic cells, 9.9% with fill and taps counted
+     - own cell report
+
+The per-register clock arrival comparison that release 1.2 added (``make
+ECO=eco1 check-eco-arrivals``) finds that release 1.1's clock arrivals miss
+it: 207 of 7,075 clock pins arrive more than 0.5 ps away from release 1.0's
+at SS (0.92 ps at most) and none at FF (0.48 ps at most), near the nets
+that its ECO routed again. The miss is listed among the open sign-off items
+as ``own:rfdac_eco1:check-eco-arrivals``, and ``make signoff`` counts a
+failing own check as a listed miss only where such a row names it.
+
+Closed in this release: the change itself, with its review, its testbench
+runs and their coverage and mutants, an ECO that keeps every other cell,
+the ports, pins, outline and clock trees of release 1.0, the lane and clock
+figures within 0.2 and 0.3 ps of release 1.0's, and sign-off excerpts whose
+paths are relative to the project.
+
+Open in releases 1.0 and 1.1, and written down in the run records:
+
+- The lane windows keep 2.9 ps at SS and 3.2 ps at FF in the per-lane skew
+  report, and sign-off's slack on them is 2.4 ps (hold at SS), short of the
+  5 ps aimed at, in both releases. The attempts and what limits the margin
+  are in the run record Margin on the lane windows and the plan
+  (Blueberry-RFDAC plan, section Lane window). A lane clock launched by a
+  flip-flop like the data is the way to more margin, and it is an RTL
+  change that neither release makes.
+- Sign-off's drc checks a sample of the die's 308 windows of 10 um: 62 on
+  each layout's own run. On the layout of release 1.0, five draws together
+  checked 165 of them (run record DRC coverage of the die).
+- The SRAMs have only a typical view, so timing and power through them are
+  estimates.
+- Two mutants survive in both releases, both of logic that no legal input
+  can observe, and the new testbench runs have the weaknesses listed in the
+  table of runs (Runs, section Verification notes).
+
+=======================  =====================================================
+Release 1.1              Where
+=======================  =====================================================
+build                    ``make ECO=eco1 eco`` or ``make ECO=eco1 final`` into
+                         ``build/eco1``
+change                   ``eco/eco1.patch``
+sign-off configuration   ``signoff/rfdac_eco1.toml``
+run record               ``runs/2026-12-21-eco1.rst``
+excerpts                 ``runs/signoff-release-1.1.txt`` (run release-1.1)
+open item                ``own:rfdac_eco1:check-eco-arrivals`` in
+                         ``tb/pending``
+picture                  ``runs/eco1-area.png``
+=======================  =====================================================
+
+Release 1.0: the standard block
+-------------------------------
+
+Release 1.0 is the standard block, commit 271a0f2, signed off by runs full6
+(``make signoff``) and release-1.0 (``--release``), and it stays buildable
+with the same targets: ``make final`` builds it in ``build/rfdac`` and
+``make views`` writes its views into ``build/rfdac/views/``, as on that
+commit, and ``make signoff`` rebuilds and signs it off before it builds and
+signs off the ECO on it. Its RTL, frozen at commit 21f6609 (Blueberry-RFDAC
+plan, section RTL freeze), and its testbench stand unchanged; release 1.1
+changes the RTL only through its ECO's patch, and releases 1.2 and 1.3 not
+at all.
+
+The lane windows are the thinnest margins of the block, for the reasons in
+the plan (Blueberry-RFDAC plan, section Lane window). After routing, a
+scripted stage trims each lane's forwarding chain from its window slack at
+SS and FF and sizes up any driver left with a slow slew; ``make`` runs it
+between routing and the final stage.
+
+.. figure:: ../runs/units-full6.png
+   :alt: placement of release 1.0 by unit
+   :width: 400
+
+   The placement of release 1.0 with each unit in its own colour, beside
+   its routed layout.
+
+Figures of release 1.0 that the later releases keep or that differ from
+theirs, of run full6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Source
+   * - placed design at SS, scan and clock gates in, ideal clocks
+     - WNS no worse than -47 ps (5% of the period)
+     - +3.6 ps
+     - flow placement report (``3_place_timing.rpt``)
+   * - setup, scan_shift, SS
+     - no negative slack
+     - +272 ps and more
+     - sign-off slack
+   * - lane clock pins against the mean clk_dac arrival
+     - each edge 15 to 135 ps after it, so within 120 ps of each other
+     - slack 19.3 ps at SS (latest edge), 21.4 ps at FF (earliest edge)
+     - timer, worst path to each lane clock pin on the layout of full6
+
+Its open items are those listed under release 1.1, which stand for both
+releases.
+
+=======================  =====================================================
+Release 1.0              Where
+=======================  =====================================================
+build                    ``make final`` into ``build/rfdac``
+views                    ``make views`` into ``build/rfdac/views/``: layout
+                         ``rfdac.gds`` and netlist ``rfdac.v`` (from ``make
+                         final``), abstract ``rfdac.lef``, timing views
+                         ``rfdac_slow.lib`` and ``rfdac_fast.lib``, parasitics
+                         ``rfdac_slow.spef`` and ``rfdac_fast.spef``, plain SDC
+                         per mode and corner (``rfdac_func_slow.sdc`` and
+                         three more), per-lane skew reports
+                         ``lane_skew_ss.txt`` and ``lane_skew_ff.txt``, and
+                         the views' check in ``check/``; releases 1.1 and 1.2
+                         write the same files into ``build/eco1/views/`` and
+                         ``build/eco2/views/``
+sign-off configuration   ``signoff/rfdac.toml``
+excerpts                 ``runs/signoff-2026-12-21-full6.txt`` (run full6),
+                         ``runs/signoff-2026-12-21-release-1.0.txt`` (run
+                         release-1.0)
+run records              ``runs/2026-12-21-release-1.0.rst``,
+                         ``runs/2026-12-21-lane-margin.rst``,
+                         ``runs/2026-12-21-drc-coverage.rst``
+picture                  ``runs/units-full6.png``
+=======================  =====================================================
