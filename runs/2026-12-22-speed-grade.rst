@@ -17,20 +17,20 @@ Baseline
 1.1's synthesized netlist and its final database (DEF 1ae5e81a, run full11)
 at 0.833 ns in both modes at SS and FF:
 
-============================  ===================  ====================  =======  ======  ======  =====================
-Class                         Synthesized, ideal   Routed, extracted     TNS      Cell    Wire    Threshold voltages,
-                              (worst, endpoints)   (worst, endpoints)    routed   delay   delay   ten worst routed paths
-============================  ===================  ====================  =======  ======  ======  =====================
-predistorter interpolation    -124.8 ps, 97        -78.8 ps, 106         -2.63 ns 99%     1%      LVT 42%, SLVT 33%,
-                                                                                                  RVT 24%
-SRAM reads                    -72.0 ps, 27         -76.7 ps, 62          -1.46 ns 99%     1%      SLVT 73%, LVT 18%
-encoder state loop            -48.9 ps, 361        -76.5 ps, 354         -9.54 ns 99%     1%      SLVT 80%, LVT 15%
-predistorter round and split  +25.7 ps             -11.7 ps, 1           -0.01 ns 99%     1%      LVT 56%, RVT 27%
-encoder levels                -11.4 ps, 6          -0.4 ps, 1            0.00 ns  100%    0%      SLVT 79%, LVT 15%
-table access (counters)       -11.3 ps, 2          +14.9 ps                                       LVT 52%, RVT 48%
-error adder masked sum        more than +50 ps     +11.5 ps                                       LVT 56%, RVT 27%
-lane outputs                  +16.1 ps             +3.7 ps                                        SLVT
-============================  ===================  ====================  =======  ======  ======  =====================
+============================  ===================  ====================  =========  ======  ======  =====================
+Class                         Synthesized, ideal   Routed, extracted     TNS        Cell    Wire    Threshold voltages,
+                              (worst, endpoints)   (worst, endpoints)    routed     delay   delay   ten worst routed paths
+============================  ===================  ====================  =========  ======  ======  =====================
+predistorter interpolation    -124.8 ps, 97        -78.8 ps, 106         -2.63 ns   99%     1%      LVT 42%, SLVT 33%,
+                                                                                                    RVT 24%
+SRAM reads                    -72.0 ps, 27         -76.7 ps, 62          -1.46 ns   99%     1%      SLVT 73%, LVT 18%
+encoder state loop            -48.9 ps, 361        -76.5 ps, 354         -9.54 ns   99%     1%      SLVT 80%, LVT 15%
+predistorter round and split  +25.7 ps             -11.7 ps, 1           -0.01 ns   99%     1%      LVT 56%, RVT 27%
+encoder levels                -11.4 ps, 6          -0.4 ps, 1            0.00 ns    100%    0%      SLVT 79%, LVT 15%
+table access (counters)       -11.3 ps, 2          +14.9 ps                                         LVT 52%, RVT 48%
+error adder masked sum        more than +50 ps     +11.5 ps                                         LVT 56%, RVT 27%
+lane outputs                  +16.1 ps             +3.7 ps                                          SLVT
+============================  ===================  ====================  =========  ======  ======  =====================
 
 The routed database misses by 78.8 ps over 524 endpoints (TNS 13.6 ns). At FF
 setup passes (+3.2 ps, a lane window), hold passes at both corners (+2.9 ps
