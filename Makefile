@@ -21,6 +21,10 @@ RECOVERY_ECOS = eco2
 VARIANT ?=
 VARIANTS = compact fast
 VARIANT_FUNCTION = eco1
+# A variant's own patch of the bench, applied after the function's patch:
+# the speed grade aims the closing mute of a script with the script, at its
+# period (run record of the speed grade).
+VARIANT_PATCHES_fast = eco/fast.patch
 export RFDAC_VARIANT = $(VARIANT)
 # clk_dac's period in ps, from the variant's settings, for the constraints
 export CLK_DAC_PERIOD_PS := $(shell echo 'source flow/variant.tcl; puts $$::clk_dac_period_ps' | RFDAC_VARIANT=$(VARIANT) tclsh)
@@ -141,7 +145,7 @@ endif
 
 ifeq ($(ECO),)
 ifneq ($(VARIANT),)
-SOURCE_PATCH = eco/$(VARIANT_FUNCTION).patch
+SOURCE_PATCHES = eco/$(VARIANT_FUNCTION).patch $(VARIANT_PATCHES_$(VARIANT))
 SOURCE_FUNCTION = $(VARIANT_FUNCTION)
 SOURCE_PERIOD = $(filter-out 941,$(CLK_DAC_PERIOD_PS))
 include flow/source.mk
@@ -341,7 +345,8 @@ FORCE:
 # Every check runs, and the target fails if any of them failed.
 OWN_CHECKS = report clock-report-selftest check-scan check-scan-selftest check-xprop check-xprop-selftest \
   lane-skew-report lane-skew-selftest cell-report cell-report-selftest check-floorplan power-report power-report-selftest \
-  $(if $(filter-out 941,$(CLK_DAC_PERIOD_PS)),check-bench-aim check-bench-aim-selftest)
+  $(if $(filter-out 941,$(CLK_DAC_PERIOD_PS)),check-bench-aim check-bench-aim-selftest) \
+  $(if $(VARIANT_PATCHES_$(VARIANT)),bench-tail-selftest)
 SIGNOFF_RUN_OUT = build/signoff/$(SIGNOFF_NAME)
 ECOS = eco1 eco2
 

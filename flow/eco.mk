@@ -6,7 +6,7 @@ RELEASE_BUILD = build/$(DESIGN_TOP)
 RELEASE_RESULTS = $(CURDIR)/$(RELEASE_BUILD)/orfs/results/asap7/$(DESIGN_TOP)/base
 RELEASE_ODB = $(RELEASE_RESULTS)/6_final.odb
 RELEASE_SYNTH = $(RELEASE_BUILD)/synth/$(DESIGN_TOP).v
-SOURCE_PATCH = eco/$(ECO).patch
+SOURCE_PATCHES = eco/$(ECO).patch
 SOURCE_FUNCTION = $(ECO)
 include flow/source.mk
 

@@ -2,7 +2,9 @@ include = "signoff/rfdac_fast.limits.toml"
 design = "build/fast/src/design.json"
 
 # the 1.2 GHz speed grade (make VARIANT=fast): the function of release 1.1,
-# synthesized afresh at clk_dac's 0.833 ns in the standard outline
+# synthesized afresh at clk_dac's 0.833 ns in the standard outline; its bench
+# and model are release 1.1's with the grade's patch eco/fast.patch, which
+# aims each script's closing mute with the script and lengthens the tail
 [vars]
 layout = "build/fast"
 
