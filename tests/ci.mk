@@ -5,7 +5,7 @@ CLOCK_PORTS ?= $(shell python3 -c 'import json; print(" ".join(clock["port"] for
 SCAN_ENABLE = scan_en
 SCAN_OUTPUTS = scan_out
 
-.PHONY: check-tools equiv check-model check-floorplan check-floorplan-selftest signoff-function signoff-early ci $(VARIANT_STEPS)
+.PHONY: check-tools equiv check-model check-floorplan check-floorplan-selftest signoff-function signoff-early ci
 
 # executables and flow scripts that CI takes from the machine
 check-tools:
@@ -57,7 +57,7 @@ SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT ?= build/signoff
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
-signoff-function:
+signoff-function: $(if $(VARIANT),$(ECO_SOURCE)/design.json)
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_function -j $(THREADS)
 
 # the same checks on each functional ECO's patched tree; a power recovery
@@ -79,7 +79,12 @@ signoff-early: $(PLACED_ODB)
 VARIANT_STEPS = $(foreach variant,$(VARIANTS),$(addprefix $(variant)-,place equiv signoff-early check-floorplan \
   check-floorplan-selftest))
 
-$(VARIANT_STEPS):
+# the speed grade's function at its own period: sign-off's function checks
+# on its patched tree, and the own checks of its bench
+GRADE_STEPS = $(addprefix fast-,signoff-function check-bench-aim check-bench-aim-selftest bench-tail-selftest)
+
+.PHONY: $(VARIANT_STEPS) $(GRADE_STEPS)
+$(VARIANT_STEPS) $(GRADE_STEPS):
 	$(MAKE) --no-print-directory VARIANT=$(firstword $(subst -, ,$@)) $(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
 
 # Every step runs even after one fails, so that one failure hides no other,
@@ -87,7 +92,7 @@ $(VARIANT_STEPS):
 CI_THREADS = 4
 CI_STEPS = signoff-function signoff-eco-function check-model check-random-start check-random-start-selftest place equiv signoff-early \
   check-floorplan check-floorplan-selftest placed-netlist check-scan-placed check-scan-placed-selftest \
-  check-xprop-placed check-xprop-placed-selftest $(VARIANT_STEPS)
+  check-xprop-placed check-xprop-placed-selftest $(VARIANT_STEPS) $(GRADE_STEPS)
 
 ci:
 	@mkdir -p $(BUILD)
