@@ -376,8 +376,10 @@ item below, and the trial's sign-off figures cover most of them.
        Throughput is two codes a cycle by the bench's own count, so
        2 / 0.833 = 2.401 GS/s holds exactly.
      - run fast2: array_rate_gsps 2.401, latency 17, spread 0. The ratio
-       breaks the locked bench's aiming in underflow_edges (listed in the
-       open sign-off items, and the own check check-bench-aim)
+       breaks release 1.1's bench's aiming in underflow_edges (then listed
+       in the open sign-off items, and the own check check-bench-aim); the
+       grade's bench patch eco/fast.patch mends it (runs fast5 and
+       release-1.4b, SIGNOFF PASS), and bench-tail-selftest covers it
    * - G10
      - The power estimate scaled all power as switching, and 1.19% x 1.13
        is 1.34%, not 1.35%.

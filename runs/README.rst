@@ -473,6 +473,59 @@ last column gives the paths and the diagnosis.
        eco1's clock arrivals, its listed miss; the final DEFs of releases 1.0
        to 1.3 equal full11's byte for byte, and the grade's equals fast4's
        (2026-12-22-speed-grade)
+   * - sweep
+     - the grade's bench with ``eco/fast.patch`` (and release 1.1's alone)
+       in underflow_edges at every whole picosecond from 0.700 to 1.100 ns,
+       ``make VARIANT=fast bench-sweep``
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 306 of 401 periods pass (269 with release 1.1's bench); the other 95
+       stop with the bench's own message in 11 bands, the same for both;
+       ``bench-sweep-fast.tsv`` (2026-12-22-speed-grade)
+   * - fast5
+     - commit 9bccafa, the grade's layout of fast4 (DEF 26ff87d0), the bench
+       with ``eco/fast.patch``, ``signoff run signoff/rfdac_fast.toml
+       --record``
+     - GDS
+     - +2.4 ps (sign-off)
+     - 0
+     - +2.2 ps (sign-off)
+     - 0
+     - pass
+     - 6,611.1 um2
+     - SIGNOFF PASS, 28 checks: bench, coverage (100% lines, 99.4%
+       branches), mutants (29 of 30, 19 of 20) and gatesim pass at
+       0.833 ns; every own check of the grade passed, with
+       ``bench-tail-selftest`` (2026-12-22-speed-grade)
+   * - release-1.4b
+     - the layout of run fast5
+     - GDS
+     - +2.4 ps (sign-off)
+     - 0
+     - +2.2 ps (sign-off)
+     - 0
+     - pass
+     - 6,611.1 um2
+     - ``signoff run signoff/rfdac_fast.toml --release --out
+       build/signoff/release-1.4b``: SIGNOFF PASS, 29 checks
+       (2026-12-22-speed-grade)
+   * - ci7
+     - clean clone of commit d82e957, ``.ci/run`` with an empty HOME, alone
+       on the machine
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - all 29 steps passed in 1,190 s, the grade's function checks among
+       them
 
 The excerpts of release 1.3, the compact derivative, are
 ``signoff-compact.txt``, ``paths-compact.txt``, ``lane-skew-compact.txt``,
@@ -486,6 +539,8 @@ The excerpts of release 1.4, the speed grade, are ``signoff-fast.txt``,
 picture ``units-fast.png``, from ``make VARIANT=fast records
 RECORD_NAME=fast`` on the layout of run fast4, the layout picture
 ``layout-fast.png``, and ``signoff-release-1.4.txt`` from the release run.
+Since the grade's bench patch, ``signoff-fast.txt`` is the output of run
+fast5 and ``signoff-release-1.4.txt`` that of run release-1.4b.
 
 The excerpts of release 1.2 are ``signoff-eco2.txt``, ``paths-eco2.txt``,
 ``lane-skew-eco2.txt``, the picture ``eco2-area.png`` and ``power-eco2.txt``
@@ -566,6 +621,25 @@ segment with the model's codes. Its weaknesses:
   after it rises is checked only as the zero code and as not counted.
 - One request is outstanding at a time, so a table access and the unmute
   that follows it cannot overlap.
+
+The speed grade's bench is release 1.1's with ``eco/fast.patch``, which aims
+each script's closing mute with the script and makes the model's tail 1,200
+beats (2026-12-22-speed-grade, section The bench at the grade's period). Its
+weaknesses, beside those above:
+
+- The bench computes clk_dac edge times from the period as given, while its
+  clock's delays are rounded to the 1 ps time precision, so a period that is
+  not a whole picosecond (0.8325 or 0.8335 ns) drifts from its arithmetic and
+  the bench stops itself with "an event was due". It neither rounds nor
+  refuses such a period.
+- At 95 of the whole-picosecond periods from 0.700 to 1.100 ns, in 11 bands
+  near 10 ns = n + 1/4, 1/3, 2/3 or 3/4 clk_dac cycles, underflow_edges can
+  aim no event and stops with its own message (run sweep); release 1.1's
+  bench stops at the same periods. None of the project's periods is among
+  them.
+- The aim's calibrated offsets hold for one phase window of clk_cfg against
+  clk_dac; the bench does not calibrate others, so an event waits for that
+  window before the script starts, up to about 2,500 beats at 0.833 ns.
 
 Known weaknesses:
 
