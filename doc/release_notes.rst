@@ -105,6 +105,14 @@ and for the grade on the bench's listed miss, and every own check passed on
 all five layouts but release 1.1's clock arrival comparison, its listed
 miss; make ended well.
 
+``make signoff`` on a clean checkout of commit 25c82f9, with the grade's
+bench patch (run full13, 116 min, nothing else on the machine), rebuilt all
+five layouts with final DEFs equal to run full12's byte for byte, and gave
+SIGNOFF PASS for releases 1.0 and 1.1, the compact derivative and the
+grade, and SIGNOFF OPEN for release 1.2 on its power goal alone; every own
+check passed but release 1.1's clock arrival comparison, its listed miss,
+and make ended well.
+
 Also in this release: the power report takes the SRAM power from the
 limits that the layout's sign-off configuration includes, its activity
 run keeps the bench's timescale (before, the kit's cell models gave it a

@@ -288,6 +288,16 @@ the grade's function checks and the three own checks of its bench; alone on
 a clean clone of commit d82e957 with an empty HOME (run ci7) it passed all
 29 steps in 1,190 s, under the aim of 20 minutes.
 
+One ``make THREADS=8 signoff`` on a clean checkout of commit 25c82f9 (run
+full13, 116 min, alone on the machine) rebuilt every layout: the final DEFs
+of releases 1.0, 1.1, 1.2, the compact derivative and the grade equal run
+full12's byte for byte (89b52d44, 1ae5e81a, 99f71df8, d63f414b, 26ff87d0).
+It gave SIGNOFF PASS for releases 1.0 (29 checks) and 1.1 (30), the compact
+derivative (29) and the grade (29), and SIGNOFF OPEN for release 1.2 on its
+power goal alone (29 passed). Every own check passed on all five layouts but
+release 1.1's clock arrival comparison, its listed miss, and make ended
+well.
+
 Own checks
 ----------
 

@@ -526,6 +526,24 @@ last column gives the paths and the diagnosis.
      - n/a
      - all 29 steps passed in 1,190 s, the grade's function checks among
        them
+   * - full13
+     - clean clone of commit 25c82f9, releases 1.0 to 1.4 with the grade's
+       bench patch
+     - GDS
+     - +3.0 ps (sign-off, releases 1.0 to 1.2), +2.5 ps (compact), +2.4 ps
+       (fast)
+     - 0
+     - +2.4 ps (sign-off, releases 1.0 to 1.2), +2.5 ps (compact), +2.2 ps
+       (fast)
+     - 0
+     - pass
+     - n/a
+     - ``make signoff`` ends well in 116 min, alone: SIGNOFF PASS for
+       release 1.0 (29 checks), eco1 (30), compact (29) and fast (29),
+       SIGNOFF OPEN for eco2 (29 passed, the power goal open); every own
+       check passed on all five layouts but eco1's clock arrivals, its
+       listed miss; the five final DEFs equal full12's byte for byte
+       (2026-12-22-speed-grade)
 
 The excerpts of release 1.3, the compact derivative, are
 ``signoff-compact.txt``, ``paths-compact.txt``, ``lane-skew-compact.txt``,
