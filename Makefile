@@ -19,12 +19,15 @@ RECOVERY_ECOS = eco2
 # floorplan settings of that name in flow/variant.tcl and the function of
 # the functional ECO VARIANT_FUNCTION, synthesized afresh from its tree.
 VARIANT ?=
-VARIANTS = compact fast
+VARIANTS = compact fast regfile
 VARIANT_FUNCTION = eco1
 # A variant's own patch of the bench, applied after the function's patch:
 # the speed grade aims the closing mute of a script with the script, at its
 # period (run record of the speed grade).
 VARIANT_PATCHES_fast = eco/fast.patch
+# The register-file derivative holds each lane's cell-error table in four
+# register files (plan, Register-file derivative).
+VARIANT_PATCHES_regfile = eco/regfile.patch
 export RFDAC_VARIANT = $(VARIANT)
 # clk_dac's period in ps, from the variant's settings, for the constraints
 export CLK_DAC_PERIOD_PS := $(shell echo 'source flow/variant.tcl; puts $$::clk_dac_period_ps' | RFDAC_VARIANT=$(VARIANT) tclsh)
@@ -91,7 +94,9 @@ FAST_LIBS = $(foreach vt,LVT RVT SLVT, \
   $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
 TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 CELL_LEFS = $(foreach vt,$(VT_TAGS),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-MACROS = fakeram_256x64 fakeram7_64x256
+# the table macros of the variant, from its settings
+MACROS := $(shell echo 'source flow/variant.tcl; puts $$::macro_masters' | RFDAC_VARIANT=$(VARIANT) tclsh)
+export RFDAC_MACROS = $(MACROS)
 MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT_LIBS)/$(macro).lib)
 MACRO_LEFS = $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
 

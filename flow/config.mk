@@ -5,11 +5,9 @@ export DESIGN_NICKNAME = rfdac
 # libraries
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
-export GDS_ALLOW_EMPTY = fakeram.*
+export ADDITIONAL_LEFS = $(foreach macro,$(RFDAC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(RFDAC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl

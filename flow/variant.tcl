@@ -11,6 +11,10 @@ if {[info exists ::env(RFDAC_VARIANT)] && $::env(RFDAC_VARIANT) ne ""} {
 # clk_dac's period in ps, which the constraints take as CLK_DAC_PERIOD_PS
 set ::clk_dac_period_ps 941
 
+# each lane's table macros, droop first, and the clock pins of each master
+set ::macro_masters {fakeram_256x64 fakeram7_64x256}
+set ::macro_clock_pins {fakeram_256x64 clk fakeram7_64x256 clk fakeregfile_64x64 {rclk wclk}}
+
 switch -- $::variant {
   standard - fast {
     # outline sized from the synthesized area for this share of the core
@@ -67,8 +71,19 @@ switch -- $::variant {
     set ::trunk_rows {3.0 52.0}
     set ::spine_offset 0.54
   }
+  regfile {
+    set ::macro_masters {fakeram_256x64 fakeregfile_64x64}
+    set ::outline_rule {die_area 25120.0}
+    set ::sram_plan columns
+    set ::sram_south_strip 10.8
+    set ::lane_region_height 8.64
+    set ::sram_grid_halo 2.0
+    set ::trunk_rows {}
+    set ::spine_offset -2.7
+    set ::utilization_range {45.0 60.0}
+  }
   default {
-    error "unknown RFDAC_VARIANT $::variant: standard, compact or fast"
+    error "unknown RFDAC_VARIANT $::variant: standard, compact, fast or regfile"
   }
 }
 

@@ -3,8 +3,12 @@ include tools/sim.mk
 VERIFY_DIR = $(BUILD)/verify
 FINAL_NETLIST = $(BUILD)/final/$(DESIGN_TOP).v
 CELL_MODELS = $(sort $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*.v))
-MACRO_MODELS = $(foreach macro,$(MACROS),rtl/models/$(macro).v)
-RTL_MODELS = $(shell cat rtl/models.f)
+# A variant's tree may bring a macro model of its own, as the register-file
+# derivative does.
+MODEL_TREE = $(if $(VARIANT),$(ECO_SOURCE)/)
+MODEL_LIST = $(MODEL_TREE)rtl/models.f
+MACRO_MODELS = $(foreach macro,$(MACROS),$(MODEL_TREE)rtl/models/$(macro).v)
+RTL_MODELS = $(addprefix $(MODEL_TREE),$(shell cat $(MODEL_LIST)))
 SIM_LIMIT_S = 180
 
 .PHONY: check-scan check-scan-selftest check-xprop check-xprop-selftest placed-netlist check-scan-placed \
@@ -86,7 +90,7 @@ endef
 define xprop_check
 	@$(check_simulator)
 	@$(need_cell_models)
-	@$(call need_files,$(RTL_FILES) rtl/models.f $(RTL_MODELS) $(1) $(CELL_MODELS) $(MACRO_MODELS))
+	@$(call need_files,$(RTL_FILES) $(MODEL_LIST) $(RTL_MODELS) $(1) $(CELL_MODELS) $(MACRO_MODELS))
 	rm -rf $(2)
 	$(call xprop_rtl,$(RTL_FILES),$(2)/rtl,rtl)
 	$(call xprop_netlist,$(1),$(2)/netlist,$(3))
@@ -100,7 +104,7 @@ endef
 
 define xprop_selftest
 	@$(check_simulator)
-	@$(call need_files,$(RTL_FILES) rtl/models.f $(RTL_MODELS))
+	@$(call need_files,$(RTL_FILES) $(MODEL_LIST) $(RTL_MODELS))
 	rm -rf $(1)
 	$(call xprop_fault,lane_reset,$(1))
 	$(call xprop_fault,droop_mute,$(1))
