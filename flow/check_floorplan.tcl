@@ -224,98 +224,141 @@ set halo_y [dict get $settings MACRO_ROWS_HALO_Y]
 set side_faults {}
 set orient_faults {}
 set halo_faults {}
+set stack_faults {}
 set placed_srams 0
+set placed_files 0
+set wanted_srams 0
+set wanted_files 0
 set index 0
 foreach lane $lanes {
   set column_x0 [expr {$lane_x0 + $index * $lane_width}]
   set column_x1 [expr {$column_x0 + $lane_width}]
-  foreach master {fakeram_256x64 fakeram7_64x256} {
+  foreach master $::macro_masters {
+    set count 1
+    if {[dict exists $::lane_macro_count $master]} {
+      set count [dict get $::lane_macro_count $master]
+    }
+    set stacked [expr {[lsearch -exact $::stacked_masters $master] >= 0}]
+    incr [expr {$stacked ? "wanted_files" : "wanted_srams"}] $count
     set found {}
     foreach inst $macros {
       if {[[$inst getMaster] getName] eq $master && [lane_of $inst] eq $lane} {
         lappend found $inst
       }
     }
-    if {[llength $found] != 1} {
-      lappend side_faults "lane $lane has [llength $found] $master"
+    if {[llength $found] != $count} {
+      lappend [expr {$stacked ? "stack_faults" : "side_faults"}] "lane $lane has [llength $found] $master, not $count"
       continue
     }
-    set inst [lindex $found 0]
-    set name [$inst getName]
-    incr placed_srams
-    lassign [box_of $inst] x0 y0 x1 y1
-    if {$::sram_plan eq "columns"} {
-      set west_gap [expr {$x0 - $column_x0}]
-      set east_gap [expr {$column_x1 - $x1}]
-      set channel [expr {max($west_gap, $east_gap)}]
-      if {min($west_gap, $east_gap) < -0.001 || min($west_gap, $east_gap) > 1.0 || $channel < 14.0} {
-        lappend side_faults [format "%s %.2f um from the west side and %.2f um from the east side of column %s" \
-          $name $west_gap $east_gap $lane]
-      }
-      set logic [expr {$west_gap > $east_gap ? "west" : "east"}]
-    } else {
-      # against its anchor line, in its band, with the logic on the far side
-      lassign [anchor_line $lane $master] line back
-      set gap [expr {$back eq "west" ? $x0 - $line : $line - $x1}]
-      set logic [expr {$back eq "west" ? "east" : "west"}]
-      set room [room_beside $inst $logic]
-      if {$master eq "fakeram_256x64"} {
-        set band_gap [expr {$y0 - $core_y0}]
+    set stack_tops {}
+    foreach inst $found {
+      set name [$inst getName]
+      lassign [box_of $inst] x0 y0 x1 y1
+      if {$stacked} {
+        # against one side of the column, pins towards the other stack
+        incr placed_files
+        set west_gap [expr {$x0 - $column_x0}]
+        set east_gap [expr {$column_x1 - $x1}]
+        set back [expr {$west_gap < $east_gap ? "west" : "east"}]
+        set logic [expr {$back eq "west" ? "east" : "west"}]
+        set room [room_beside $inst $logic]
+        dict lappend stack_tops $back $y1
+        if {min($west_gap, $east_gap) < -0.001 || min($west_gap, $east_gap) > 1.0 || $room < $::pin_edge_room} {
+          lappend stack_faults [format "%s %.2f um from the %s side of column %s, %.2f um of room to the %s" \
+            $name [expr {min($west_gap, $east_gap)}] $back $lane $room $logic]
+        }
+      } elseif {$::sram_plan eq "columns"} {
+        incr placed_srams
+        set west_gap [expr {$x0 - $column_x0}]
+        set east_gap [expr {$column_x1 - $x1}]
+        set channel [expr {max($west_gap, $east_gap)}]
+        if {min($west_gap, $east_gap) < -0.001 || min($west_gap, $east_gap) > 1.0 || $channel < 14.0} {
+          lappend side_faults [format "%s %.2f um from the west side and %.2f um from the east side of column %s" \
+            $name $west_gap $east_gap $lane]
+        }
+        set logic [expr {$west_gap > $east_gap ? "west" : "east"}]
       } else {
-        set band_gap [expr {$core_y1 - $north_strip - $y1}]
+        # against its anchor line, in its band, with the logic on the far side
+        incr placed_srams
+        lassign [anchor_line $lane $master] line back
+        set gap [expr {$back eq "west" ? $x0 - $line : $line - $x1}]
+        set logic [expr {$back eq "west" ? "east" : "west"}]
+        set room [room_beside $inst $logic]
+        if {$master eq "fakeram_256x64"} {
+          set band_gap [expr {$y0 - $core_y0}]
+        } else {
+          set band_gap [expr {$core_y1 - $north_strip - $y1}]
+        }
+        if {$gap < -0.001 || $gap > 1.0 || $band_gap < -0.001 || $band_gap > 2.16 || $room < $::pin_edge_room} {
+          lappend side_faults [format "%s %.2f um from its %s anchor, %.2f um from its band's edge, %.2f um of room to the %s" \
+            $name $gap $back $band_gap $room $logic]
+        }
       }
-      if {$gap < -0.001 || $gap > 1.0 || $band_gap < -0.001 || $band_gap > 2.16 || $room < $::pin_edge_room} {
-        lappend side_faults [format "%s %.2f um from its %s anchor, %.2f um from its band's edge, %.2f um of room to the %s" \
-          $name $gap $back $band_gap $room $logic]
+      set edge [pin_edge $inst]
+      if {$edge ne $logic} {
+        lappend orient_faults "$name [$inst getOrient] has its pins $edge, its logic lies $logic"
       }
-    }
-    set edge [pin_edge $inst]
-    if {$edge ne $logic} {
-      lappend orient_faults "$name [$inst getOrient] has its pins $edge, its logic lies $logic"
+
+      # rows stop short of the macro, and hold buffers get a strip on the logic side
+      set keep_x0 [expr {$x0 - $halo_x + 0.001}]
+      set keep_x1 [expr {$x1 + $halo_x - 0.001}]
+      set keep_y0 [expr {$y0 - $halo_y + 0.001}]
+      set keep_y1 [expr {$y1 + $halo_y - 0.001}]
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[um [$box xMax]] > $keep_x0 && [um [$box xMin]] < $keep_x1
+            && [um [$box yMax]] > $keep_y0 && [um [$box yMin]] < $keep_y1} {
+          lappend halo_faults "row [$row getName] inside the halo of $name"
+          break
+        }
+      }
+      set logic_x [expr {$logic eq "west" ? $x0 : $x1}]
+      set strip 0
+      foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        set near [expr {$logic eq "west" ? $logic_x - [um [$box xMax]] : [um [$box xMin]] - $logic_x}]
+        if {$near >= 0.0 && $near <= $halo_x + 1.0 && [um [$box yMin]] < $y1 && [um [$box yMax]] > $y0} {
+          set strip 1
+        }
+      }
+      if {!$strip} {
+        lappend halo_faults "no placement blockage between $name and its lane's logic"
+      }
     }
 
-    # rows stop short of the macro, and hold buffers get a strip on the logic side
-    set keep_x0 [expr {$x0 - $halo_x + 0.001}]
-    set keep_x1 [expr {$x1 + $halo_x - 0.001}]
-    set keep_y0 [expr {$y0 - $halo_y + 0.001}]
-    set keep_y1 [expr {$y1 + $halo_y - 0.001}]
-    foreach row [$block getRows] {
-      set box [$row getBBox]
-      if {[um [$box xMax]] > $keep_x0 && [um [$box xMin]] < $keep_x1
-          && [um [$box yMax]] > $keep_y0 && [um [$box yMin]] < $keep_y1} {
-        lappend halo_faults "row [$row getName] inside the halo of $name"
-        break
+    # each stack rises to the north strip
+    dict for {back tops} $stack_tops {
+      set gap [expr {$core_y1 - $north_strip - [tcl::mathfunc::max {*}$tops]}]
+      if {$gap < -0.001 || $gap > 2.16} {
+        lappend stack_faults [format "the %s stack of %s in lane %s ends %.2f um below the north strip" \
+          $back $master $lane $gap]
       }
-    }
-    set logic_x [expr {$logic eq "west" ? $x0 : $x1}]
-    set strip 0
-    foreach blockage [$block getBlockages] {
-      set box [$blockage getBBox]
-      set near [expr {$logic eq "west" ? $logic_x - [um [$box xMax]] : [um [$box xMin]] - $logic_x}]
-      if {$near >= 0.0 && $near <= $halo_x + 1.0 && [um [$box yMin]] < $y1 && [um [$box yMax]] > $y0} {
-        set strip 1
-      }
-    }
-    if {!$strip} {
-      lappend halo_faults "no placement blockage between $name and its lane's logic"
     }
   }
   incr index
 }
+set wanted [expr {$wanted_srams + $wanted_files}]
+set placed [expr {$placed_srams + $placed_files}]
 if {$::sram_plan eq "columns"} {
-  verdict "sram columns" [expr {$placed_srams == 8 && [llength $side_faults] == 0}] \
+  verdict "sram columns" [expr {$placed_srams == $wanted_srams && [llength $side_faults] == 0}] \
     [expr {[llength $side_faults] ? [some $side_faults] : \
-      [format "8 SRAMs, each against one side of its %.2f um lane column with 14 um or more beside it" $lane_width]}]
+      [format "%d SRAMs, each against one side of its %.2f um lane column with 14 um or more beside it" \
+        $placed_srams $lane_width]}]
 } else {
-  verdict "sram anchors" [expr {$placed_srams == 8 && [llength $side_faults] == 0}] \
+  verdict "sram anchors" [expr {$placed_srams == $wanted_srams && [llength $side_faults] == 0}] \
     [expr {[llength $side_faults] ? [some $side_faults] : \
-      "8 SRAMs, each against its anchor in its band, with $::pin_edge_room um or more of room for its pin edge"}]
+      "$placed_srams SRAMs, each against its anchor in its band, with $::pin_edge_room um or more of room for its pin edge"}]
 }
-verdict "macro orientation" [expr {$placed_srams == 8 && [llength $orient_faults] == 0}] \
-  [expr {[llength $orient_faults] ? [some $orient_faults] : "every SRAM has its pin edge towards its lane's logic"}]
-verdict halos [expr {$placed_srams == 8 && $halo_x > 0 && $halo_y > 0 && [llength $halo_faults] == 0}] \
+if {$wanted_files > 0} {
+  verdict "register-file stacks" [expr {$placed_files == $wanted_files && [llength $stack_faults] == 0}] \
+    [expr {[llength $stack_faults] ? [some $stack_faults] : \
+      "$placed_files register files in stacks against the sides of their lane columns, up to the north strip, with $::pin_edge_room um or more of room for each pin edge"}]
+}
+verdict "macro orientation" [expr {$placed == $wanted && [llength $orient_faults] == 0}] \
+  [expr {[llength $orient_faults] ? [some $orient_faults] : "every macro has its pin edge towards its lane's logic"}]
+verdict halos [expr {$placed == $wanted && $halo_x > 0 && $halo_y > 0 && [llength $halo_faults] == 0}] \
   [expr {[llength $halo_faults] ? [some $halo_faults] : \
-    "rows keep $halo_x by $halo_y um from every SRAM, and a placement blockage runs along each side facing the logic"}]
+    "rows keep $halo_x by $halo_y um from every macro, and a placement blockage runs along each side facing the logic"}]
 
 # pins
 proc bus {name first last} {

@@ -48,7 +48,8 @@ if {[llength $leaves] == 0} {
 }
 set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
 dict for {name net} $::sram_clocks {
-  set pin [[$block findInst $name] findITerm clk]
+  regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+  set pin [[$block findInst $inst_name] findITerm $pin_name]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -14,10 +14,13 @@ set_wire_rc -clock -layer M5
 # and join the register tree afterwards.
 set ::sram_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm clk]
-    dict set ::sram_clocks [$inst getName] [[$iterm getNet] getName]
-    $iterm disconnect
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    foreach pin [dict get $::macro_clock_pins [$master getName]] {
+      set iterm [$inst findITerm $pin]
+      dict set ::sram_clocks [$inst getName]/$pin [[$iterm getNet] getName]
+      $iterm disconnect
+    }
   }
 }
 puts "clock tree: [dict size $::sram_clocks] SRAM clock pins held back"

@@ -2,6 +2,7 @@ set corner $::env(REPORT_CORNER)
 set ::env(LAYOUT_CORNERS) $corner
 source [file join [file dirname [info script]] load_layout.tcl]
 source [file join [file dirname [info script]] lanes.tcl]
+source [file join [file dirname [info script]] variant.tcl]
 set block [ord::get_db_block]
 
 # one corner a session, so generated clocks take no latency from another
@@ -123,7 +124,9 @@ foreach {clock insertion_limit skew_limit} [list clk_dac $insertion_limit $skew_
 set arrivals {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    lappend arrivals [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    foreach pin [dict get $::macro_clock_pins [[$inst getMaster] getName]] {
+      lappend arrivals [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+    }
   }
 }
 set arrivals [lsort -real $arrivals]

@@ -33,6 +33,25 @@ proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
 
+# Where a lane's register file of a stacked master goes, by its index in
+# the lane: the first two in the west stack with pins east, the others in
+# the east stack with pins west, the first of each stack at the bottom. The
+# stack's upper file stands under the north strip, and the lower one a
+# whole y step below it, clear of it.
+proc stack_site {lane index width height} {
+  foreach name {core_y1 lanes lane_x0 lane_width north_strip x_step y_step} {
+    upvar 1 $name $name
+  }
+  set column_x0 [expr {$lane_x0 + [lsearch -exact $lanes $lane] * $lane_width}]
+  set column_x1 [expr {$column_x0 + $lane_width}]
+  set top [snap_down [expr {$core_y1 - $north_strip - $height}] $y_step]
+  set y [expr {$index % 2 ? $top : [snap_down [expr {$top - $height}] $y_step]}]
+  if {$index < 2} {
+    return [list [snap_up $column_x0 $x_step] $y MY east]
+  }
+  return [list [snap_down [expr {$column_x1 - $width}] $x_step] $y R0 west]
+}
+
 # Where a lane's SRAM of a master goes, from its width and height in um:
 # {x y orientation pin-side} with x and y its lower-left corner. The kit's
 # SRAMs have their pins on the west edge, so R0 faces them west and MY east.

@@ -5,19 +5,23 @@ proc microns {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# the one instance of a master whose name holds the lane as a word
-proc lane_macro {master lane} {
+# the instances of a master whose names hold the lane as a word, by name
+proc lane_macros {master lane} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $master
         && [lsearch -exact [regexp -all -inline {[A-Za-z0-9]+} [$inst getName]] $lane] >= 0} {
-      lappend found $inst
+      lappend found [list [$inst getName] $inst]
     }
   }
-  if {[llength $found] != 1} {
-    utl::error FLW 920 "lane $lane has [llength $found] instances of $master"
+  set count 1
+  if {[dict exists $::lane_macro_count $master]} {
+    set count [dict get $::lane_macro_count $master]
   }
-  return [lindex $found 0]
+  if {[llength $found] != $count} {
+    utl::error FLW 920 "lane $lane has [llength $found] instances of $master, not $count"
+  }
+  return [lmap entry [lsort -index 0 $found] {lindex $entry 1}]
 }
 
 # cells from a port to its register through buffers and inverters, register last
@@ -88,35 +92,42 @@ foreach lane $lanes {
     puts "lane $lane: [dict get $::sram_anchors $lane]"
   }
 
-  foreach master {fakeram_256x64 fakeram7_64x256} {
-    set inst [lane_macro $master $lane]
-    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-    if {$::sram_plan eq "columns" && $lane_width - $width - $x_step < 14.0} {
-      utl::error FLW 922 [format "a %.2f um column leaves under 14 um beside %s, so its rows get no taps" \
-        $lane_width $master]
-    }
-    lassign [sram_site $lane $master $width $height] x y orient pin_side
-    set pin_edge [expr {$pin_side eq "west" ? $x : $x + $width}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-    $inst setPlacementStatus FIRM
-    puts [format "  %s %s at %.3f %.3f %s" $master [$inst getName] $x $y $orient]
-
-    set inputs 0
-    foreach mterm [[$inst getMaster] getMTerms] {
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-        incr inputs
+  foreach master $::macro_masters {
+    set position 0
+    foreach inst [lane_macros $master $lane] {
+      set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+      set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+      if {[lsearch -exact $::stacked_masters $master] >= 0} {
+        lassign [stack_site $lane $position $width $height] x y orient pin_side
+      } else {
+        if {$::sram_plan eq "columns" && $lane_width - $width - $x_step < 14.0} {
+          utl::error FLW 922 [format "a %.2f um column leaves under 14 um beside %s, so its rows get no taps" \
+            $lane_width $master]
+        }
+        lassign [sram_site $lane $master $width $height] x y orient pin_side
       }
+      incr position
+      set pin_edge [expr {$pin_side eq "west" ? $x : $x + $width}]
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+      $inst setPlacementStatus FIRM
+      puts [format "  %s %s at %.3f %.3f %s" $master [$inst getName] $x $y $orient]
+
+      set inputs 0
+      foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+          incr inputs
+        }
+      }
+      set room [expr {$inputs * $hold_buffers * $buffer_area / ($height * $hold_fill)}]
+      set room [snap_up [expr {max($room, 1.08)}] 0.54]
+      if {$pin_side eq "west"} {
+        set box [list [expr {$pin_edge - $row_halo - $room}] $y [expr {$pin_edge - $row_halo}] [expr {$y + $height}]]
+      } else {
+        set box [list [expr {$pin_edge + $row_halo}] $y [expr {$pin_edge + $row_halo + $room}] [expr {$y + $height}]]
+      }
+      create_blockage -region $box -soft
+      puts [format "  hold buffer room %.2f um beside %d inputs" $room $inputs]
     }
-    set room [expr {$inputs * $hold_buffers * $buffer_area / ($height * $hold_fill)}]
-    set room [snap_up [expr {max($room, 1.08)}] 0.54]
-    if {$pin_side eq "west"} {
-      set box [list [expr {$pin_edge - $row_halo - $room}] $y [expr {$pin_edge - $row_halo}] [expr {$y + $height}]]
-    } else {
-      set box [list [expr {$pin_edge + $row_halo}] $y [expr {$pin_edge + $row_halo + $room}] [expr {$y + $height}]]
-    }
-    create_blockage -region $box -soft
-    puts [format "  hold buffer room %.2f um beside %d inputs" $room $inputs]
   }
 }
 

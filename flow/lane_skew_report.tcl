@@ -20,7 +20,7 @@ foreach file [concat $::env(REPORT_LEFS) $::env(REPORT_LIBS) $::env(REPORT_DEF) 
 set corner [string toupper $::env(REPORT_CORNER)]
 foreach lib $::env(REPORT_LIBS) {
   set name [file tail $lib]
-  if {[string match fakeram* $name]} {
+  if {[string match fake* $name]} {
     continue
   }
   if {![string match "*_${corner}_*" $name]} {

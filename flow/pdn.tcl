@@ -32,10 +32,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 # default vias between M8 and M9 fail the GDS wire check
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAMs, M5 straps over their M4 supply pins
+# table macros, M5 straps over their M4 supply pins
 source [file join [file dirname [info script]] variant.tcl]
 set halo $::sram_grid_halo
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x256} \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::macro_masters \
   -halo [list $halo $halo $halo $halo]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -14,6 +14,9 @@ set ::clk_dac_period_ps 941
 # each lane's table macros, droop first, and the clock pins of each master
 set ::macro_masters {fakeram_256x64 fakeram7_64x256}
 set ::macro_clock_pins {fakeram_256x64 clk fakeram7_64x256 clk fakeregfile_64x64 {rclk wclk}}
+# masters with several instances a lane, which stand in two stacks
+set ::lane_macro_count {}
+set ::stacked_masters {}
 
 switch -- $::variant {
   standard - fast {
@@ -72,14 +75,26 @@ switch -- $::variant {
     set ::spine_offset 0.54
   }
   regfile {
-    set ::macro_masters {fakeram_256x64 fakeregfile_64x64}
+    # the largest 1.6:1 outline within the derivative's die area, in um2
     set ::outline_rule {die_area 25120.0}
+    # Droop SRAMs stand in the lane columns as in the standard block. Each
+    # lane's four register files stand in two stacks of two under the north
+    # strip, against the west and east sides of the lane column, with their
+    # pin edges facing each other across the lane's logic: files 0 and 1
+    # (cells 0 to 31) west, files 2 and 3 (cells 32 to 62) east.
+    set ::macro_masters {fakeram_256x64 fakeregfile_64x64}
+    set ::lane_macro_count {fakeregfile_64x64 4}
+    set ::stacked_masters {fakeregfile_64x64}
     set ::sram_plan columns
     set ::sram_south_strip 10.8
+    set ::pin_edge_room 11.0
     set ::lane_region_height 8.64
     set ::sram_grid_halo 2.0
-    set ::trunk_rows {}
-    set ::spine_offset -2.7
+    # The stacks meet back to back on every lane boundary, the die's centre
+    # too, so the trunk's buffers stand in the droop band and the spine
+    # above the stacks, in the north strip.
+    set ::trunk_rows {3.0 43.0}
+    set ::spine_offset 0.54
     set ::utilization_range {45.0 60.0}
   }
   default {
