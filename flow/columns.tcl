@@ -36,8 +36,8 @@ proc snap_down {value grid} {
 # Where a lane's register file of a stacked master goes, by its index in
 # the lane: the first two in the west stack with pins east, the others in
 # the east stack with pins west, the first of each stack at the bottom. The
-# stack's upper file stands under the north strip, and the lower one a
-# whole y step below it, clear of it.
+# stack's upper file stands under the north strip, and the lower one on the
+# y step below its foot.
 proc stack_site {lane index width height} {
   foreach name {core_y1 lanes lane_x0 lane_width north_strip x_step y_step} {
     upvar 1 $name $name

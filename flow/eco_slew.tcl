@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 proc larger {master} {
-  if {![regexp {^(INV|BUF)x(\d+)(f?)_(ASAP7_75t_[LRS]+)$} $master -> kind size fast vt]} {
+  if {![regexp {^([A-Z][A-Z0-9]*?)x(\d+)(f?)_(ASAP7_75t_[LRS]+)$} $master -> kind size fast vt]} {
     return ""
   }
   foreach step {2 3 4 5 6 8 10 12 16} {
