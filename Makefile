@@ -21,13 +21,14 @@ RECOVERY_ECOS = eco2
 VARIANT ?=
 VARIANTS = compact fast regfile
 VARIANT_FUNCTION = eco1
-# A variant's own patch of the bench, applied after the function's patch:
-# the speed grade aims the closing mute of a script with the script, at its
-# period (run record of the speed grade).
-VARIANT_PATCHES_fast = eco/fast.patch
-# The register-file derivative holds each lane's cell-error table in four
+# A variant's own patch, applied after the function's patch. The speed
+# grade's aims the bench's closing mute of a script with the script, at its
+# period, and lengthens the model's tail (run record of the speed grade).
+# The register-file derivative's holds each lane's cell-error table in four
 # register files (plan, Register-file derivative).
+VARIANT_PATCHES_fast = eco/fast.patch
 VARIANT_PATCHES_regfile = eco/regfile.patch
+LONG_TAIL_VARIANTS = fast
 export RFDAC_VARIANT = $(VARIANT)
 # clk_dac's period in ps, from the variant's settings, for the constraints
 export CLK_DAC_PERIOD_PS := $(shell echo 'source flow/variant.tcl; puts $$::clk_dac_period_ps' | RFDAC_VARIANT=$(VARIANT) tclsh)
@@ -351,7 +352,7 @@ FORCE:
 OWN_CHECKS = report clock-report-selftest check-scan check-scan-selftest check-xprop check-xprop-selftest \
   lane-skew-report lane-skew-selftest cell-report cell-report-selftest check-floorplan power-report power-report-selftest \
   $(if $(filter-out 941,$(CLK_DAC_PERIOD_PS)),check-bench-aim check-bench-aim-selftest) \
-  $(if $(VARIANT_PATCHES_$(VARIANT)),bench-tail-selftest)
+  $(if $(filter $(VARIANT),$(LONG_TAIL_VARIANTS)),bench-tail-selftest)
 SIGNOFF_RUN_OUT = build/signoff/$(SIGNOFF_NAME)
 ECOS = eco1 eco2
 

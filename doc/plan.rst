@@ -684,3 +684,186 @@ Floorplan targets
 ~~~~~~~~~~~~~~~~~
 
 The floorplan check holds the grade to the standard block's targets.
+
+Register-file derivative
+------------------------
+
+The register-file derivative (regfile) holds each lane's cell-error table in
+register files instead of an SRAM. It has the function of release 1.1 bit
+for bit and its latency of exactly 17 cycles, so that one setting of the SoC
+serves both blocks, and keeps every other target of the specification: the
+clocks and their periods, the modes, corners and OCV, the port budgets, the
+lane window and the spread between lanes, clock insertion and skew, the
+SLVT share, the layers, IR drop, DRC, LVS and routing. Its die is at most
+25,120 um2. ``make VARIANT=regfile`` builds it in its own folder from the
+released tree with eco/eco1.patch and then eco/regfile.patch applied.
+
+Cell-error wrapper
+~~~~~~~~~~~~~~~~~~
+
+A lane's table is 64 words of 256 bits. It is held in four fakeregfile_64x64
+(64 words of 64 bits, a read port on rclk and a write port on wclk with a
+64-bit write mask) that are read together at one address. File f holds bits
+64f + 63 to 64f of every word, the errors of cells 16f to 16f + 15 (file 3
+also holds the four spare bits), which are the register port's 32-bit chunks
+2f and 2f + 1. Both clocks of every file are clk_dac.
+
+=====================  ===================================================
+Port                   Connection
+=====================  ===================================================
+raddr_in               the previous count from stage 7, or the held word
+                       address while an access reads
+ren_in                 the stage's read enable (the sample is live), or an
+                       access in its read cycle
+rdata_out              bits 64f + 63 to 64f of the word to the error adder
+waddr_in               the held word address
+wdata_in               the held 32-bit chunk on both halves
+wmask_in               ones on the chunk's half (bits 63 to 32 for an odd
+                       chunk, 31 to 0 for an even one), zeros on the other
+wen_in                 the access's write cycle, for a write, in file
+                       chunk / 2 only
+=====================  ===================================================
+
+The data path reads as before: the address is registered by the files' read
+clock at the end of stage 13 and the word appears 218 ps after that edge,
+as from the SRAM, so it meets the encoder's selection in stage 14 and the
+latency does not change. A register-port access keeps its three cycles in
+the wrapper: the read cycle reads the addressed word from all four files,
+the write cycle writes the chunk into one file under the mask, and the
+answer cycle returns the chunk's value from before the write. The answer
+and its acknowledge therefore come on the same cycles as in release 1.1.
+The masked write replaces the read-modify-write of the whole word, so the
+other seven chunks are never rewritten and no 256-bit write bus remains.
+
+Tables are accessed only while the pipeline holds muted beats only, so the
+data path and an access never read at once, and the read and write of one
+access fall on different edges. The project's model of the register file
+gives an unknown word for a read with ren_in low and for a read of the word
+that the same edge writes, so a collision would show in simulation. Its
+ports follow the register file's LEF, which the kit's model does not. Like
+the SRAMs, the register files have a typical timing view only (read 218 ps,
+setup and hold 50 ps), so every figure through them is an estimate and
+carries the 10% derate.
+
+Outline
+~~~~~~~
+
+The 16 register files (8.36 by 28.0 um, 234.1 um2 each) and the four droop
+SRAMs take 6,554.2 um2, against 9,033.4 um2 in the standard block.
+Synthesis at 0.941 ns gives 5,350.1 um2 of cells. The largest 1.6:1 outline
+within 25,120 um2 whose height is a multiple of 2.16 um is 200.448 by
+125.280 um (die, 25,112.1 um2), with a core of 198.288 by 123.120 um
+(24,413.2 um2). Cells and macros then fill 48.8% of the core at the
+floorplan. Sizing for exactly 50% gives the next smaller outline, 196.992 by
+123.120 um, whose global route overflowed on M6 over the register files
+(run record of the register-file derivative), so the derivative takes the
+larger one.
+
+Bands and columns
+~~~~~~~~~~~~~~~~~
+
+The core keeps the standard block's RX columns and four lane columns, now
+46.572 um wide, and its south and north strips. The register files are
+shorter than the cell-error SRAM but must stand two high, so they leave no
+middle band: the encoders take the lane channels of both bands.
+
+=================  ======================  ==============================================
+Region             Extent (um)             Content
+=================  ======================  ==============================================
+west RX column     x 1.08 to 7.08          first RX rank, under the rx_in pins
+east RX column     x 193.368 to 199.368    second RX rank, under the rx_out pins
+south strip        y 1.08 to 11.88         s_axis register, alignment, register port
+droop band         y 12.96 to 54.96        droop SRAMs, predistorters, the encoders'
+                                           first levels
+file band          y 58.32 to 114.40       register files, the encoders' last levels,
+                                           error adders
+north strip        y 115.56 to 124.20      lane output regions, clk_dac spine and leaves
+=================  ======================  ==============================================
+
+The droop SRAMs stand as in the standard block. In each lane column the
+four register files stand in two stacks of two, against the west and east
+sides of the column, with their pin edges (west, M4) facing each other
+across the lane's logic. The west stack holds files 0 and 1 (cells 0 to 31)
+and the east stack files 2 and 3 (cells 32 to 62), so each file is on the
+side of the lane's pins where its cells leave the block. A stack's upper
+file stands under the north strip and the lower one on the y step below its
+foot, 0.08 um lower, since 28.0 um is off the 2.16 um step.
+
+==========  ====================  =========  =========  ===========  ======
+Lane        Macro                 x (um)     y (um)     Orientation  Pins
+==========  ====================  =========  =========  ===========  ======
+I-even      droop                 36.720     12.960     R0           west
+I-even      files 0, 1 (west)     7.344      58.32,     MY           east
+                                             86.40
+I-even      files 2, 3 (east)     44.928     58.32,     R0           west
+                                             86.40
+I-odd       droop                 54.000     12.960     MY           east
+I-odd       files 0, 1            54.000     as above   MY           east
+I-odd       files 2, 3            91.584     as above   R0           west
+Q-even      droop                 130.032    12.960     R0           west
+Q-even      files 0, 1            100.224    as above   MY           east
+Q-even      files 2, 3            138.240    as above   R0           west
+Q-odd       droop                 146.880    12.960     MY           east
+Q-odd       files 0, 1            146.880    as above   MY           east
+Q-odd       files 2, 3            184.896    as above   R0           west
+==========  ====================  =========  =========  ===========  ======
+
+Origins lie on the 0.432 um step in x and the 2.16 um step in y. Stacks of
+neighbouring lanes stand back to back, 0.28 to 0.71 um apart, because the
+8.36 um width is off the step. Each lane's pin edges face a channel of
+29.22 um (I lanes) or 29.66 um (Q lanes), which leaves 25 um of rows
+between the halos, wide enough for taps. Each pin edge has a soft keep-out
+of 2.70 um for hold buffers, sized as in the standard block from five
+buffers for each of the file's 142 inputs. The outer stacks leave 4.1 to
+4.3 um of rows in the RX columns beside them, as in the compact derivative.
+
+Pins, clock trunk, power and RX
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pins keep the standard rules. The lane pins stand 0.384 um apart centred on
+the lane columns (30.37, 76.94, 123.51 and 170.08 um), and the south groups
+span the lane columns about clk_dac at the die's centre (100.224 um).
+
+The stacks meet back to back on every lane boundary, the die's centre too,
+so the clk_dac trunk climbs from its pin through buffers in the south strip
+(y 3.0 um) and in the centre channel of the droop band (y 43.0 um), crosses
+the file band over the files on M5 without a buffer, and reaches the spine
+buffer in the north strip (y 116.10 um), above the stacks. The spine feeds
+each lane's leaf buffer 12 rows below the core's top edge at the lane
+centre, as in the standard block. The tree builder clocks every other
+register from the pin, and the files' rclk and wclk, held back from it,
+join the nearest leaf of the register tree afterwards, as the SRAMs do.
+
+The supply grid is the standard block's. The register files' supply pins
+are M4 stripes across each file every 0.768 um, alternately VDD and VSS,
+and the macro grid's M5 straps (2.7 um pitch, three over each file) reach
+them and join the core's M6 straps. The macros draw 32 mW in all (1.25 mW
+a file, 3 mW a droop SRAM), as in the standard block, but from 20 sites.
+The RX bus crosses on M6 and M7. Over the file band M6 is the only
+horizontal layer that crosses the files, since they block M1 to M4.
+
+Lane window
+~~~~~~~~~~~
+
+Each lane's output cells, leaf buffer and forwarding chain keep their
+places relative to the lane's pins, as in the standard block: port buffers
+in the top row, flops in the six rows under them, the leaf 12 rows below the
+core's top edge and the chain's inverter 22 um west of the lane centre. The
+budget of section Lane window therefore holds. The outer lanes' leaves are
+70 um from the spine and the inner ones 23 um. The forwarding chains are
+trimmed per lane on the routed block at SS and FF, and the per-lane skew
+report gives the result.
+
+Floorplan targets
+~~~~~~~~~~~~~~~~~
+
+The floorplan check holds the derivative to these targets: 45 to 60% of the
+core filled by cells and macros at placement; each droop SRAM against one
+side of its lane column within 1 um with 14 um or more beside it; each
+register file against a side of its lane column within 1 um, with 11 um or
+more of room for its pin edge (room shared by two facing pin edges counting
+half), and each stack reaching to within 2.16 um of the north strip; pin
+edges towards the lane's logic; rows clear of the halos and a keep-out
+along every pin edge; the standard pin edges and order; signals on M1 to M7
+and supply pins on M9; every flip-flop outside the reset synchronizers on a
+scan chain with scan_en at its SE pin.
