@@ -35,6 +35,8 @@ estimate_parasitics -placement
 # SRAM clock pins join the nearest leaf of the register tree among those
 # whose drivers switch within 15 ps of the median leaf, so that an SRAM is
 # clocked with the flops around it and not from a branch near the root.
+# A leaf takes one such pin at most: two register files' four clock pins on
+# one leaf made it 50 ps late.
 set leaves {}
 set arrivals {}
 foreach leaf [free_leaves $block] {
@@ -47,6 +49,7 @@ if {[llength $leaves] == 0} {
   utl::error FLW 961 "the clk_dac tree has no free leaf for the SRAMs"
 }
 set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+set taken {}
 dict for {name net} $::sram_clocks {
   regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
   set pin [[$block findInst $inst_name] findITerm $pin_name]
@@ -57,7 +60,7 @@ dict for {name net} $::sram_clocks {
   set distance 1e12
   foreach entry $leaves {
     lassign $entry leaf arrival
-    if {abs($arrival - $median) > 15.0} {
+    if {abs($arrival - $median) > 15.0 || [lsearch -exact $taken $leaf] >= 0} {
       continue
     }
     lassign [[net_driver $leaf] getLocation] leaf_x leaf_y
@@ -71,6 +74,7 @@ dict for {name net} $::sram_clocks {
     utl::error FLW 964 "no leaf near the median latency for $name"
   }
   $pin connect $nearest
+  lappend taken $nearest
   puts [format "clock tree: %s on %s, %.1f um from its driver" $name [$nearest getName] \
     [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }

@@ -94,7 +94,7 @@ switch -- $::variant {
     # too, so the trunk's buffers stand in the droop band and the spine
     # above the stacks, in the north strip.
     set ::trunk_rows {3.0 43.0}
-    set ::spine_offset 0.54
+    set ::spine_offset 1.08
     set ::utilization_range {45.0 60.0}
   }
   default {
