@@ -58,7 +58,8 @@ SIGNOFF_OUT ?= build/signoff
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-function: $(if $(VARIANT),$(ECO_SOURCE)/design.json)
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_function -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_function$(if $(VARIANT),_$(VARIANT)) \
+	  -j $(THREADS)
 
 # the same checks on each functional ECO's patched tree; a power recovery
 # keeps the function and the tree of the ECO that it starts from
@@ -79,31 +80,80 @@ signoff-early: $(PLACED_ODB)
 VARIANT_STEPS = $(foreach variant,$(VARIANTS),$(addprefix $(variant)-,place equiv signoff-early check-floorplan \
   check-floorplan-selftest))
 
-# the speed grade's function at its own period: sign-off's function checks
-# on its patched tree, and the own checks of its bench
-GRADE_STEPS = $(addprefix fast-,signoff-function check-bench-aim check-bench-aim-selftest bench-tail-selftest)
+# a variant with a patch of its own: sign-off's function checks on its tree
+PATCHED_TREE_STEPS = $(foreach variant,$(VARIANTS),$(if $(VARIANT_PATCHES_$(variant)),$(variant)-signoff-function))
 
-.PHONY: $(VARIANT_STEPS) $(GRADE_STEPS)
-$(VARIANT_STEPS) $(GRADE_STEPS):
+# the speed grade's function at its own period: the own checks of its bench
+GRADE_STEPS = $(addprefix fast-,check-bench-aim check-bench-aim-selftest bench-tail-selftest)
+
+.PHONY: $(VARIANT_STEPS) $(PATCHED_TREE_STEPS) $(GRADE_STEPS)
+$(VARIANT_STEPS) $(PATCHED_TREE_STEPS) $(GRADE_STEPS):
 	$(MAKE) --no-print-directory VARIANT=$(firstword $(subst -, ,$@)) $(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
 
-# Every step runs even after one fails, so that one failure hides no other,
-# and the times of the steps are printed at the end.
-CI_THREADS = 4
 CI_STEPS = signoff-function signoff-eco-function check-model check-random-start check-random-start-selftest place equiv signoff-early \
   check-floorplan check-floorplan-selftest placed-netlist check-scan-placed check-scan-placed-selftest \
-  check-xprop-placed check-xprop-placed-selftest $(VARIANT_STEPS) $(GRADE_STEPS)
+  check-xprop-placed check-xprop-placed-selftest $(VARIANT_STEPS) $(PATCHED_TREE_STEPS) $(GRADE_STEPS)
 
-ci:
-	@mkdir -p $(BUILD)
-	@: > $(BUILD)/ci_times.txt; failed=0; ci_start=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; start=$$(date +%s); verdict=PASS; \
-	  $(MAKE) --no-print-directory THREADS=$(CI_THREADS) $$step || verdict=FAIL; \
-	  [ $$verdict = PASS ] || failed=$$((failed + 1)); \
-	  printf '%-28s %-4s %6d s\n' $$step $$verdict $$(($$(date +%s) - start)) >> $(BUILD)/ci_times.txt; \
+# CI chains
+# Steps that use one build folder run in one chain, in the order of
+# CI_STEPS, because they remake and read the same stages and patched tree.
+# A variant's steps use build/VARIANT, the function checks of the ECOs
+# build/ECO, the standard block's function checks no build folder at all,
+# and every other step build/rfdac.
+CI_CHAIN_signoff-function = function
+CI_CHAIN_signoff-eco-function = eco
+ci_chain = $(or $(CI_CHAIN_$(1)),$(filter $(VARIANTS),$(firstword $(subst -, ,$(1)))),$(DESIGN_TOP))
+chain_steps = $(foreach step,$(CI_STEPS),$(if $(filter $(1),$(call ci_chain,$(step))),$(step)))
+
+# The chains with the most steps start first, since they take longest.
+CI_CHAINS = $(shell printf '%s\n' $(foreach step,$(CI_STEPS),$(call ci_chain,$(step))) | sort | uniq -c | \
+  sort -k1,1nr -k2,2 | awk '{ print $$2 }')
+
+# Every step runs at CI_THREADS, and as many chains run at once as fit in
+# the machine's threads.
+CI_THREADS = 4
+CI_JOBS = $(shell echo $$(( $$(nproc) / $(CI_THREADS) > 0 ? $$(nproc) / $(CI_THREADS) : 1 )))
+CI_LOGS = build/ci
+CI_CHAIN_TARGETS = $(addprefix ci-chain-,$(CI_CHAINS))
+
+# Each step runs in a make of its own without the jobserver of the chains,
+# so that it makes its stages one at a time, as make alone would. Python
+# writes no byte code, because check-model would otherwise write
+# model/__pycache__ while other chains copy and hash model/ for their
+# patched trees. A step's log is printed whole when it ends, under a lock,
+# so that the logs of steps that end together do not mix.
+.PHONY: $(CI_CHAIN_TARGETS)
+$(CI_CHAIN_TARGETS): ci-chain-%:
+	@chain_start=$$(date +%s); \
+	for step in $(call chain_steps,$*); do \
+	  start=$$(date +%s); verdict=PASS; \
+	  PYTHONDONTWRITEBYTECODE=1 MAKEFLAGS="$(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))" \
+	    $(MAKE) --no-print-directory THREADS=$(CI_THREADS) SIM_THREADS=$(CI_THREADS) $$step > $(CI_LOGS)/$$step.log 2>&1 \
+	    || verdict=FAIL; \
+	  seconds=$$(($$(date +%s) - start)); \
+	  printf '%-36s %-4s %6d s  %s\n' $$step $$verdict $$seconds $* > $(CI_LOGS)/$$step.result; \
+	  flock $(CI_LOGS) sh -c "echo '=== $$step: $$verdict in $$seconds s'; cat $(CI_LOGS)/$$step.log"; \
 	done; \
-	echo "=== times"; cat $(BUILD)/ci_times.txt; \
-	printf '%-28s %-4s %6d s\n' total '' $$(($$(date +%s) - ci_start)); \
+	printf '%-36s %6d s\n' $* $$(($$(date +%s) - chain_start)) > $(CI_LOGS)/chain_$*.time
+
+# Every step runs even after one fails, so that one failure hides no other.
+# A step that left no verdict counts as failed.
+ci:
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@ci_start=$$(date +%s); \
+	echo "=== $(words $(CI_STEPS)) steps in $(words $(CI_CHAINS)) chains, $(CI_JOBS) chains at once, $(CI_THREADS) threads a step"; \
+	$(foreach chain,$(CI_CHAINS),echo "chain $(chain): $(strip $(call chain_steps,$(chain)))";) \
+	$(MAKE) --no-print-directory -j$(CI_JOBS) $(CI_CHAIN_TARGETS) || echo "the make of the chains failed"; \
+	echo "=== times"; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if [ -s $(CI_LOGS)/$$step.result ]; then cat $(CI_LOGS)/$$step.result; else printf '%-36s FAIL no verdict\n' $$step; fi; \
+	  grep -qs "^$$step  *PASS " $(CI_LOGS)/$$step.result || failed=$$((failed + 1)); \
+	done; \
+	echo "=== chains"; \
+	for chain in $(CI_CHAINS); do \
+	  if [ -s $(CI_LOGS)/chain_$$chain.time ]; then cat $(CI_LOGS)/chain_$$chain.time; else echo "$$chain did not end"; fi; \
+	done; \
+	printf '%-36s %6d s\n' total $$(($$(date +%s) - ci_start)); \
 	echo "$$(($(words $(CI_STEPS)) - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
