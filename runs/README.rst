@@ -526,6 +526,33 @@ last column gives the paths and the diagnosis.
      - n/a
      - all 29 steps passed in 1,190 s, the grade's function checks among
        them
+   * - ci8
+     - clean clone of commit 3ae6fd4, ``.ci/run`` with an empty HOME,
+       beside other jobs (load average 3.6 at the start, 22 to 41 for
+       most of the run)
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 35 steps in six chains, three at once, in 854 s; the 30 outside the
+       register-file derivative's layout passed, and its five layout steps
+       failed at macro placement
+   * - ci9
+     - clean clone of commit 3ae6fd4, ``.ci/run`` with an empty HOME, alone
+       at the start, beside another sign-off run for the last five minutes
+       (load average 2.5, at most 19)
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 35 steps in 669 s, the chain of the speed grade the longest at
+       489 s; the same 30 passed and 5 failed
    * - full13
      - clean clone of commit 25c82f9, releases 1.0 to 1.4 with the grade's
        bench patch
