@@ -16,9 +16,9 @@ set_load 5 [need all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the SRAM views are typical only, so their delays take 10%
-set_timing_derate -cell_delay -early 0.90 [need get_lib_cells */fakeram*]
-set_timing_derate -cell_delay -late 1.10 [need get_lib_cells */fakeram*]
+# the SRAM and register-file views are typical only, so their delays take 10%
+set_timing_derate -cell_delay -early 0.90 [need get_lib_cells */fake*]
+set_timing_derate -cell_delay -late 1.10 [need get_lib_cells */fake*]
 
 # reset inputs
 # Each reset is asynchronous and reaches only the two stages of its own synchronizer, so it is

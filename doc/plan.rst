@@ -706,7 +706,10 @@ A lane's table is 64 words of 256 bits. It is held in four fakeregfile_64x64
 64-bit write mask) that are read together at one address. File f holds bits
 64f + 63 to 64f of every word, the errors of cells 16f to 16f + 15 (file 3
 also holds the four spare bits), which are the register port's 32-bit chunks
-2f and 2f + 1. Both clocks of every file are clk_dac.
+2f and 2f + 1. The read clock of every file is clk_dac. The write clock
+is clk_dac through a clock gate of the file's own, open only in the cycle
+that writes the file, because the kit's view charges each clock pin's
+edges whether or not its port is enabled.
 
 =====================  ===================================================
 Port                   Connection
@@ -722,6 +725,8 @@ wmask_in               ones on the chunk's half (bits 63 to 32 for an odd
                        chunk, 31 to 0 for an even one), zeros on the other
 wen_in                 the access's write cycle, for a write, in file
                        chunk / 2 only
+wclk                   clk_dac gated by wen_in
+rclk                   clk_dac
 =====================  ===================================================
 
 The data path reads as before: the address is registered by the files' read
@@ -729,9 +734,11 @@ clock at the end of stage 13 and the word appears 218 ps after that edge,
 as from the SRAM, so it meets the encoder's selection in stage 14 and the
 latency does not change. A register-port access keeps its three cycles in
 the wrapper: the read cycle reads the addressed word from all four files,
-the write cycle writes the chunk into one file under the mask, and the
-answer cycle returns the chunk's value from before the write. The answer
-and its acknowledge therefore come on the same cycles as in release 1.1.
+the write cycle writes the chunk into one file under the mask and loads
+the chunk's value from before the write, as read in the read cycle, and the
+answer cycle returns it. The register port passes that value on for a read
+and answers 0 for a write, as in release 1.1, and the answer and its
+acknowledge come on the same cycles.
 The masked write replaces the read-modify-write of the whole word, so the
 other seven chunks are never rewritten and no 256-bit write bus remains.
 

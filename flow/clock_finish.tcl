@@ -75,6 +75,16 @@ dict for {name net} $::sram_clocks {
   }
   $pin connect $nearest
   lappend taken $nearest
+  if {$::macro_leaf_upsize} {
+    set driver [net_driver $nearest]
+    set sizes {BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+    if {[regexp {^(BUFx\w+?)_(ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> size vt]
+        && [lsearch -exact $sizes $size] >= 0 && $size ne [lindex $sizes end]} {
+      set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]_$vt
+      $driver swapMaster [[ord::get_db] findMaster $next]
+      puts "clock tree: [$driver getName] to $next for $name"
+    }
+  }
   puts [format "clock tree: %s on %s, %.1f um from its driver" $name [$nearest getName] \
     [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }

@@ -11,13 +11,23 @@ set_wire_rc -clock -layer M5
 
 # The tree builder would put the SRAMs on a tree of their own, clocked well
 # ahead of the flops that feed them. Their clock pins wait outside the tree
-# and join the register tree afterwards.
+# and join the register tree afterwards. A pin behind a clock gate of its
+# own, as a register file's write clock, keeps its gate.
 set ::sram_clocks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     foreach pin [dict get $::macro_clock_pins [$master getName]] {
       set iterm [$inst findITerm $pin]
+      set gated 0
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          set gated 1
+        }
+      }
+      if {$gated} {
+        continue
+      }
       dict set ::sram_clocks [$inst getName]/$pin [[$iterm getNet] getName]
       $iterm disconnect
     }

@@ -15,7 +15,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 # middle straps
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 21.6 -offset 2.16
+source [file join [file dirname [info script]] variant.tcl]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch $::m7_pitch -offset 2.16
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
@@ -33,7 +34,6 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # table macros, M5 straps over their M4 supply pins
-source [file join [file dirname [info script]] variant.tcl]
 set halo $::sram_grid_halo
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::macro_masters \
   -halo [list $halo $halo $halo $halo]

@@ -14,6 +14,10 @@ set ::clk_dac_period_ps 941
 # each lane's table macros, droop first, and the clock pins of each master
 set ::macro_masters {fakeram_256x64 fakeram7_64x256}
 set ::macro_clock_pins {fakeram_256x64 clk fakeram7_64x256 clk fakeregfile_64x64 {rclk wclk}}
+# pitch of the supply grid's M7 straps
+set ::m7_pitch 21.6
+# whether a leaf that takes a macro clock pin is driven one size up
+set ::macro_leaf_upsize 0
 # masters with several instances a lane, which stand in two stacks
 set ::lane_macro_count {}
 set ::stacked_masters {}
@@ -95,6 +99,14 @@ switch -- $::variant {
     # above the stacks, in the north strip.
     set ::trunk_rows {3.0 43.0}
     set ::spine_offset 1.08
+    # A register file draws as much from its clock pins as an SRAM, on a
+    # sixth of the area, and with M7 straps 21.6 um apart the drop at a
+    # stack reached 3.7% (VDD) and 4.1% (VSS).
+    set ::m7_pitch 10.8
+    # The files' clock pins stand up to 28 um from the nearest leaf
+    # driver, which left 61.2 ps of clock slew at TT on such a leaf's
+    # farthest flop, over the 60 ps limit.
+    set ::macro_leaf_upsize 1
     set ::utilization_range {45.0 60.0}
   }
   default {
