@@ -400,3 +400,82 @@ item below, and the trial's sign-off figures cover most of them.
      - None in the section: the cell report counts the routed layout.
      - run fast2's layout: SLVT 21.2% of logic cells and 10.8% of all
        standard cells (cell report); 50.5% utilization at the floorplan
+
+Register-file derivative review
+-------------------------------
+
+The plan's section on the register-file derivative (plan, Register-file
+derivative) was reviewed against the specification, the derivative's limits,
+the kit's views of its macros and that section alone. The review came after
+the first placement and global route of the derivative, which the section
+as reviewed did not quote. The section now answers each item below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Each array's encoder serves two lane columns, but the droop SRAMs of
+       a pair and the register-file stacks on their common boundary wall
+       the two columns off from y 10.96 to 116.40 um, apart from a 3.36 um
+       gap without rows. About 80 bits an array must cross the wall, over
+       the macros on M6 or through the gap, and M6 is the layer that
+       overflowed in the smaller outline.
+     - moderate
+     - None to the floorplan: the placer puts each encoder on one side and
+       the crossings route. The section states the wall and the run record
+       gives the route's figures on M6 and the encoder paths.
+     - runs regfile1 and regfile4: no overflow at global route, setup met
+       at SS with extracted wires, the register-file derivative's run
+       record
+   * - R2
+     - The spine buffer at y 116.10 um stands inside the 2 um halo of the
+       upper register files at the die's centre, where no row is left.
+     - moderate
+     - The spine stands one row higher, at y 116.64 um, the first row clear
+       of the halo.
+     - run regfile4: placement and the floorplan check pass
+   * - R3
+     - The files' 32 clock pins join leaves of the register tree after the
+       tree is balanced, 0.8 pF in all against 0.2 pF for the standard
+       block's eight SRAM pins, so the leaves that take them are late.
+     - serious
+     - A leaf takes one macro clock pin at most, and is driven one size up
+       in this derivative. The write clocks run through clock gates of
+       their own and stay on the tree.
+     - run regfile1 showed it: two files on one leaf put it 50 ps late and
+       clk_dac skew at 93.9 ps; run regfile4: skew and clock slew within
+       their limits (clock report, sign-off's clocks check)
+   * - R4
+     - The kit's view charges 1.345 pJ for each edge of every clock pin, so
+       each file's two clock pins draw 5.72 mW on the workload against the
+       1.25 mW that the limits state, and the 20 macros draw 103 mW against
+       the standard block's 23 mW by the same views. The power goal and the
+       2% drop are then at risk.
+     - serious
+     - Each file's write clock is gated to its write cycle. The read clocks
+       must run on every live cycle, so the files still draw 45.8 mW from
+       their views against 11.4 mW for the four cell-error SRAMs, and the
+       power goal of 88.53 mW cannot be met; it is a listed miss with its
+       figure. The derivative's grid has M7 straps every 10.8 um.
+     - run regfile1: 168.9 mW, drop 3.66% and 4.14%; run regfile4: the
+       power and drop figures in the run record
+   * - R5
+     - The section did not say what the answer carries for a write.
+     - minor
+     - The section says that the register port answers 0 for a write, as in
+       release 1.1, and that the wrapper loads the answer in the write
+       cycle from the read cycle's data.
+     - the bench's registers and cell_error_chunks tests
+   * - R6
+     - The limits' comment gives 49.5% for release 1.0's cells and the
+       derivative's macros in the core, where they fill 49.4%.
+     - minor
+     - None: the figure is a comment of the locked limits, and no check
+       reads it. The section's 48.8% is for the derivative's own cells.
+     - none needed

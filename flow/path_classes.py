@@ -56,7 +56,7 @@ def vt(cell):
     for tag in ("_SL", "_L", "_R"):
         if cell.endswith(tag):
             return {"_SL": "SLVT", "_L": "LVT", "_R": "RVT"}[tag]
-    return "macro" if cell.startswith("fakeram") else "other"
+    return "macro" if cell.startswith("fake") else "other"
 
 
 def split_delay(points):

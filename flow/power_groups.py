@@ -275,7 +275,7 @@ def main():
             if PHYSICAL.match(cell) and float(row["leakage"]) == 0.0:
                 continue
             match = VT.search(cell)
-            vt = "SRAM" if cell.startswith("fakeram") else (match.group(1) if match else "other")
+            vt = "SRAM" if cell.startswith("fake") else (match.group(1) if match else "other")
             count, power = by_vt.get(vt, (0, 0.0))
             by_vt[vt] = (count + 1, power + float(row["leakage"]))
         lines.append("")
