@@ -430,16 +430,16 @@ as reviewed did not quote. The section now answers each item below.
      - None to the floorplan: the placer puts each encoder on one side and
        the crossings route. The section states the wall and the run record
        gives the route's figures on M6 and the encoder paths.
-     - runs regfile1 and regfile4: no overflow at global route, setup met
-       at SS with extracted wires, the register-file derivative's run
-       record
+     - runs regfile-fp1 and regfile: no overflow at global route, setup
+       +3.4 ps at SS at sign-off; the unit picture ``units-regfile.png``
+       shows each encoder beside its walls
    * - R2
      - The spine buffer at y 116.10 um stands inside the 2 um halo of the
        upper register files at the die's centre, where no row is left.
      - moderate
      - The spine stands one row higher, at y 116.64 um, the first row clear
        of the halo.
-     - run regfile4: placement and the floorplan check pass
+     - run regfile: placement and the floorplan check pass
    * - R3
      - The files' 32 clock pins join leaves of the register tree after the
        tree is balanced, 0.8 pF in all against 0.2 pF for the standard
@@ -449,8 +449,8 @@ as reviewed did not quote. The section now answers each item below.
        in this derivative. The write clocks run through clock gates of
        their own and stay on the tree.
      - run regfile1 showed it: two files on one leaf put it 50 ps late and
-       clk_dac skew at 93.9 ps; run regfile4: skew and clock slew within
-       their limits (clock report, sign-off's clocks check)
+       clk_dac skew at 93.9 ps; run regfile: skew 38.6 ps at SS (clock
+       report) and clock slew within 60 ps at TT (sign-off's clocks check)
    * - R4
      - The kit's view charges 1.345 pJ for each edge of every clock pin, so
        each file's two clock pins draw 5.72 mW on the workload against the
@@ -463,8 +463,8 @@ as reviewed did not quote. The section now answers each item below.
        their views against 11.4 mW for the four cell-error SRAMs, and the
        power goal of 88.53 mW cannot be met; it is a listed miss with its
        figure. The derivative's grid has M7 straps every 10.8 um.
-     - run regfile1: 168.9 mW, drop 3.66% and 4.14%; run regfile4: the
-       power and drop figures in the run record
+     - run regfile1: 168.9 mW, drop 3.66% and 4.14%; run regfile:
+       123.34 mW, drop 1.30% and 1.49%, the power goal listed
    * - R5
      - The section did not say what the answer carries for a write.
      - minor

@@ -150,6 +150,84 @@ the same, so one SoC netlist can hold only one of them. They are told apart
 by the abstract's SIZE line (193.536 BY 120.960 against 217.728 BY 136.080)
 and the GDS's bounding box, and by the folder that the views come from.
 
+Register-file derivative
+------------------------
+
+Release 1.5 is a third footprint of the block, the register-file
+derivative, for a slot of at most 25,120 um2. It has the function, the
+latency of 17 clk_dac cycles and the ports of release 1.1, and the same
+clocks, modes, port budgets, lane window and supply pins, in a die of
+200.448 by 125.280 um (25,112 um2) with the core inset by 1.08 um. Each
+lane's cell-error table is held in four fakeregfile_64x64 (8.36 by
+28.0 um) in place of a fakeram7_64x256, and the droop tables keep their
+fakeram_256x64, so the block holds 20 macros:
+
+==================  =====  ================================================
+Macro               Count  Instances
+==================  =====  ================================================
+fakeram_256x64      4      ``u_pd_LANE.u_droop.u_droop_ram``
+fakeregfile_64x64   16     ``u_ea_LANE.u_cell_error.g_file[F].u_cell_error_file``,
+                           F = 0 to 3
+==================  =====  ================================================
+
+Its pins keep the standard block's edges, layers and order; their positions
+follow the narrower die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 48 36
+
+   * - Edge
+     - Layer
+     - Pins, in order
+     - Placement
+   * - north
+     - M5
+     - as in the standard block
+     - 0.384 um, 71 pins centred on each lane, with the lane clock at
+       x = 30.3, 77.0, 123.5 and 170.1 um
+   * - south
+     - M5
+     - s_axis_tdata as in the standard block, then s_axis_tvalid and
+       rst_dac_n
+     - about 1.38 um, from x = 7.8 to 97.5 um
+   * - south
+     - M5
+     - clk_dac
+     - x = 100.2 um
+   * - south
+     - M5
+     - clk_cfg, rst_cfg_n and the register port, as in the standard block
+     - about 0.81 um, from x = 102.6 to 171.2 um
+   * - south
+     - M5
+     - scan_en, scan_in[0] to [15], scan_out[0] to [15]
+     - 0.6 um, from x = 173.9 to 193.1 um
+   * - west, east
+     - M6
+     - as in the standard block
+     - 257 places over the core height, with clk_rx at y = 62.7 um
+
+Every view of the derivative differs from the standard block's: it is a
+layout of its own, with its own netlist, GDS, parasitics, timing views at
+SS and FF, plain SDC per mode and corner, per-lane skew reports and scan
+chain order (``build/regfile/scan_chains.tsv``). ``make VARIANT=regfile
+views`` writes them to ``build/regfile/views/`` with the standard file
+names, and ``make VARIANT=regfile check-views`` checks them as for the
+standard block. The M8 and M9 straps keep the standard pitch, and the grid
+has M7 straps every 10.8 um where the standard block has them every
+21.6 um. The derivative takes 123.34 mW on the sign-off workload at TT,
+92.5 mW of it the macros' (their stated 32 mW, and what the kit's views
+charge for their clock pins), against 88.53 mW for release 1.1, and its
+static IR drop is 1.30% on VDD and 1.49% on VSS (run regfile). Every
+figure through the register files rests on their typical timing view.
+
+All three footprints carry the cell name rfdac, since the function and
+ports are the same, so one SoC netlist can hold only one of them. The
+derivative is told apart by the abstract's SIZE line (200.448 BY 125.28),
+by the GDS's bounding box, by the macro masters in its netlist and by the
+folder that its views come from.
+
 Speed grade
 -----------
 

@@ -838,14 +838,25 @@ the file band over the files on M5 without a buffer, and reaches the spine
 buffer in the north strip (y 116.10 um), above the stacks. The spine feeds
 each lane's leaf buffer 12 rows below the core's top edge at the lane
 centre, as in the standard block. The tree builder clocks every other
-register from the pin, and the files' rclk and wclk, held back from it,
-join the nearest leaf of the register tree afterwards, as the SRAMs do.
+register from the pin, the write clock gates among them. The files' rclk
+pins, held back from it, join the nearest leaf of the register tree
+afterwards, as the SRAMs do, one macro clock pin to a leaf at most, and a
+leaf that takes one is driven one size up, since the pins stand up to
+28 um from the nearest leaf driver.
 
-The supply grid is the standard block's. The register files' supply pins
-are M4 stripes across each file every 0.768 um, alternately VDD and VSS,
-and the macro grid's M5 straps (2.7 um pitch, three over each file) reach
-them and join the core's M6 straps. The macros draw 32 mW in all (1.25 mW
-a file, 3 mW a droop SRAM), as in the standard block, but from 20 sites.
+The register files' supply pins are M4 stripes across each file every
+0.768 um, alternately VDD and VSS, and the macro grid's M5 straps (2.7 um
+pitch, three over each file) reach them and join the core's M6 straps. The
+macros' stated power is 32 mW in all (1.25 mW a file, 3 mW a droop SRAM),
+as in the standard block, but the kit's views add 1.345 pJ for every edge
+of every clock pin, 2.86 mW a pin at 1.0625 GHz, whatever the macro's size.
+With the write clocks gated, the 16 read clocks draw 45.8 mW against
+11.4 mW for the standard block's four cell-error SRAMs, on a sixth of their
+area. The grid is the standard block's but for the M7 straps, which stand
+every 10.8 um in place of 21.6 um over the whole core, so that the current
+of a stack reaches the M8 and M9 mesh within 5.4 um. The derivative's
+power on the workload therefore lies about 34 mW above release 1.1's, over
+its goal of 88.53 mW.
 The RX bus crosses on M6 and M7. Over the file band M6 is the only
 horizontal layer that crosses the files, since they block M1 to M4.
 

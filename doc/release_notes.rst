@@ -9,6 +9,94 @@ and results) says which releases are signed off and sets the
 specification's targets against each layout's results. Each section ends
 with a table of where the release's build, configuration and records are.
 
+Release 1.5: the register-file derivative
+-----------------------------------------
+
+Release 1.5 adds a derivative of the block whose cell-error tables are
+register files: each lane's 64 by 256-bit table is held in four
+fakeregfile_64x64 read together at one address, in place of one
+fakeram7_64x256. It has the function of release 1.1 bit for bit and its
+latency of exactly 17 cycles, the same ports, clocks, modes and targets,
+and a die of 200.448 by 125.280 um (25,112 um2, within its goal of
+25,120 um2, against release 1.0's 29,628 um2). ``make VARIANT=regfile
+final`` builds it from release 1.1's tree with the patch
+``eco/regfile.patch``, which changes only the cell-error wrapper, adds the
+project's model of the register file and adds the bench test
+cell_error_chunks. The plan's section Register-file derivative gives the
+wrapper, the outline and the place of the 20 macros, and its review is the
+design review's section Register-file derivative review (findings R1 to
+R6). The floorplans tried and the sign-off runs are in the run record
+Register-file derivative.
+
+.. figure:: ../runs/layout-regfile.png
+   :alt: routed layout of the register-file derivative
+   :width: 400
+
+   The routed layout of the register-file derivative.
+
+The macros take 6,554.2 um2 in place of 9,033.4 um2. Each lane's four
+register files stand in two stacks of two against the sides of its lane
+column, pin edges facing across the lane's logic. Each file's write clock
+runs through a clock gate of its own, open only in the write cycle, and a
+register-port write reaches one file under the write mask, so no
+read-modify-write of the whole word remains; the answer comes on the same
+cycle as in release 1.1.
+
+=============================  ======================  ======================
+Figure                         Standard block          Register-file
+                               (release 1.2, run       derivative (run
+                               full9)                  regfile)
+=============================  ======================  ======================
+die                            29,628 um2              25,112 um2
+macros                         9,033.4 um2, 8          6,554.2 um2, 20
+utilization at the floorplan   50.4%                   48.8%
+setup, func, SS / TT / FF      +3.6 / +3.0 / +3.0 ps   +3.4 / +3.0 / +3.2 ps
+hold, func, SS / TT / FF       +2.4 / +7.5 / +8.1 ps   +3.0 / +7.9 / +6.3 ps
+clk_dac skew, SS / FF          29.8 / 21.1 ps          38.6 / 25.4 ps
+lane windows, worst bit        2.9 / 3.2 ps            3.3 / 3.2 ps
+static IR drop, VDD / VSS      1.19 / 1.13%            1.30 / 1.49%
+power on the workload, TT      88.13 mW                123.34 mW
+SLVT share of logic cells      14.0%                   24.7%
+=============================  ======================  ======================
+
+The derivative meets every target of its limits, and its sign-off (run
+regfile, ``signoff run signoff/rfdac_regfile.toml --record``) fails only
+its own power goal of 88.53 mW, release 1.1's, which is listed among the
+open sign-off items. The kit's views charge 1.345 pJ for every edge of
+every clock pin of a memory macro, whatever its size, so the 16 register
+files' read clocks, which run on every live cycle, draw 45.8 mW where
+release 1.1's four cell-error SRAMs drew 11.4 mW. The logic takes 31.2 mW,
+less than release 1.1's, but no design that reads four register files on
+every cycle meets the goal by these views. The bench, coverage and mutants
+pass at release 1.1's figures (100% of lines, 99.4% of branches, 29 of 30
+and 19 of 20 mutants caught), and cell_error_chunks shows that a write of
+one chunk leaves the other seven unchanged, which release 1.1's tests did
+not show. Every figure through the register files rests on their typical
+timing view and is an estimate.
+
+The release run (run release-1.5, ``signoff run signoff/rfdac_regfile.toml
+--release``) gives SIGNOFF FAIL with 28 checks passed, on the power goal alone, as the release bars allow nothing open. The derivative's views pass their check
+(``make VARIANT=regfile check-views``, and its self test).
+
+=======================  =====================================================
+Release 1.5              Where
+=======================  =====================================================
+build                    ``make VARIANT=regfile final`` into ``build/regfile``
+views                    ``make VARIANT=regfile views`` into
+                         ``build/regfile/views/``, with the standard file names
+sign-off configuration   ``signoff/rfdac_regfile.toml``, limits
+                         ``signoff/rfdac_regfile.limits.toml``
+patch                    ``eco/regfile.patch``, after ``eco/eco1.patch``
+excerpts                 ``runs/signoff-regfile.txt`` (run regfile),
+                         ``runs/paths-regfile.txt``,
+                         ``runs/lane-skew-regfile.txt``,
+                         ``runs/power-regfile.txt``,
+                         ``runs/signoff-release-1.5.txt`` (run release-1.5)
+run record               ``runs/2026-12-22-regfile.rst``
+pictures                 ``runs/layout-regfile.png``,
+                         ``runs/units-regfile.png``
+=======================  =====================================================
+
 Release 1.4: the speed grade
 ----------------------------
 

@@ -540,6 +540,65 @@ last column gives the paths and the diagnosis.
      - 35 steps in six chains, three at once, in 854 s; the 30 outside the
        register-file derivative's layout passed, and its five layout steps
        failed at macro placement
+   * - regfile-fp1
+     - register-file derivative, floorplan fp1 (the plan as reviewed), die
+       200.448 by 125.280 um
+     - global route
+     - +11.1 ps placed, +4.2 ps (global route)
+     - 0
+     - +0.2 ps (global route)
+     - 0
+     - n/a
+     - 5,350.1 um2 at synthesis
+     - routed clean; led to run regfile1 (2026-12-22-regfile)
+   * - regfile-fp2
+     - floorplan fp2, the outline for exactly 50% (196.992 by 123.120 um),
+       in a scratch copy
+     - global route
+     - +4.8 ps placed
+     - 0
+     - n/a
+     - 1 edge (M6, over the Q-even west stack)
+     - n/a
+     - as regfile-fp1
+     - stopped at the route gate; fp1's outline kept (2026-12-22-regfile)
+   * - regfile1
+     - the routed fp1
+     - GDS
+     - met (sign-off)
+     - 0
+     - -2.0 ps at FF (sign-off, s_axis inputs)
+     - 0
+     - pass
+     - n/a
+     - SIGNOFF FAIL on slack, clocks (152 ps of clock slew at TT), sdc
+       (derate), ir (3.66 and 4.14%) and power (168.91 mW); clk_dac skew
+       93.9 ps in the clock report; the layout was rebuilt at 4 threads
+       during the run (2026-12-22-regfile)
+   * - regfile2
+     - fp1b: write-clock gates, one macro clock pin to a leaf, spine one
+       row higher, M7 every 10.8 um
+     - GDS
+     - +2.7 ps (sign-off)
+     - 0
+     - +3.0 ps (sign-off)
+     - 0
+     - pass
+     - 6,506.1 um2
+     - SIGNOFF FAIL on clocks (61.2 ps of clock slew at TT) and the power
+       goal (123.3 mW) (2026-12-22-regfile)
+   * - regfile3, regfile
+     - fp1c: a leaf that takes a macro clock pin driven one size up
+     - GDS
+     - +3.0 ps (sign-off)
+     - 0
+     - +3.0 ps (sign-off)
+     - 0
+     - pass
+     - 6,523.3 um2
+     - regfile3: every group passes but the power goal; run regfile
+       (``--record``): SIGNOFF OPEN, 27 checks passed, the power goal
+       (123.34 mW against 88.53 mW) open and listed (2026-12-22-regfile)
    * - ci9
      - clean clone of commit 3ae6fd4, ``.ci/run`` with an empty HOME, alone
        at the start, beside another sign-off run for the last five minutes
@@ -571,6 +630,13 @@ last column gives the paths and the diagnosis.
        check passed on all five layouts but eco1's clock arrivals, its
        listed miss; the five final DEFs equal full12's byte for byte
        (2026-12-22-speed-grade)
+
+The excerpts of release 1.5, the register-file derivative, are
+``signoff-regfile.txt``, ``paths-regfile.txt``, ``lane-skew-regfile.txt``,
+``power-regfile.txt`` and the picture ``units-regfile.png``, from ``make
+VARIANT=regfile records RECORD_NAME=regfile`` on the layout of run regfile,
+the layout picture ``layout-regfile.png``, and ``signoff-release-1.5.txt``
+from the release run.
 
 The excerpts of release 1.3, the compact derivative, are
 ``signoff-compact.txt``, ``paths-compact.txt``, ``lane-skew-compact.txt``,

@@ -104,3 +104,24 @@ rfdac_fast,setup_slack_ns,0.002358
 rfdac_fast,synth_cells,39483
 rfdac_fast,timed_endpoints,32132
 rfdac_fast,wire_length_um,327465
+rfdac_regfile,array_rate_gsps,2.1254
+rfdac_regfile,bench_array_samples_per_cycle,2
+rfdac_regfile,bench_clip_rate,0.1799
+rfdac_regfile,bench_latency_cycles,17
+rfdac_regfile,bench_stream_end_ns,77004.2
+rfdac_regfile,bench_stream_start_ns,75106.2
+rfdac_regfile,cell_area_um2,6523.31
+rfdac_regfile,core_area_um2,24413.2
+rfdac_regfile,die_area_um2,25112.1
+rfdac_regfile,excepted_endpoints,1744
+rfdac_regfile,exceptions,12
+rfdac_regfile,hold_slack_ns,0.003011
+rfdac_regfile,latency_spread_cycles,0
+rfdac_regfile,max_delays_ns,0.941
+rfdac_regfile,multicycles,-1
+rfdac_regfile,period_ns,0.941
+rfdac_regfile,power_mw,123.344
+rfdac_regfile,setup_slack_ns,0.002979
+rfdac_regfile,synth_cells,37708
+rfdac_regfile,timed_endpoints,34596
+rfdac_regfile,wire_length_um,317712
