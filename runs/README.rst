@@ -752,6 +752,27 @@ weaknesses, beside those above:
   clk_dac; the bench does not calibrate others, so an event waits for that
   window before the script starts, up to about 2,500 beats at 0.833 ns.
 
+The register-file derivative's bench is release 1.1's with the test
+cell_error_chunks from ``eco/regfile.patch``, which shares the run of
+binary_edges through the plusarg ``+then=``, because sign-off's design
+check allows at most 12 bench runs. The test writes words 0 and 63 and one
+more of every lane chunk by chunk, reads all eight chunks back after each
+write, and then plays binary_edges' first segment through the restored
+words. It was seen to fail on copies of the wrapper whose write spills into
+another chunk of the same file or of another file, which release 1.1's
+tests missed or caught only by chance in the reset tests. Its weaknesses,
+beside those of release 1.1's bench:
+
+- The data-path part caught none of the faults tried on its own; the
+  register-port reads catch each first.
+- A write into a lane not yet tested would be overwritten before it is
+  read, so the cross-lane check after the last lane is partial.
+- The patterns differ for every lane, word and chunk, but a pattern's
+  complement is not shown to differ from every other chunk's pattern.
+- Of the four mutants that the sign-off draw put in the new wrapper, none
+  lands on the write mask or the write enable; the faults above were put
+  into a scratch copy of the wrapper, which was not committed.
+
 Known weaknesses:
 
 - CI simulates the scan chains and X propagation on the placed netlist.
