@@ -612,6 +612,19 @@ last column gives the paths and the diagnosis.
      - n/a
      - 35 steps in 669 s, the chain of the speed grade the longest at
        489 s; the same 30 passed and 5 failed
+   * - ci10
+     - clean clone of commit e82a2a1, ``.ci/run`` with an empty HOME, alone
+       (load average 1.2 at the start)
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - all 35 steps passed in 753 s (``make ci`` 745 s), the chains of the
+       speed grade (552 s) and the register-file derivative (519 s) the
+       longest
    * - full13
      - clean clone of commit 25c82f9, releases 1.0 to 1.4 with the grade's
        bench patch
