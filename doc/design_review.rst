@@ -437,7 +437,8 @@ as reviewed did not quote. The section now answers each item below.
      - The spine buffer at y 116.10 um stands inside the 2 um halo of the
        upper register files at the die's centre, where no row is left.
      - moderate
-     - The spine stands one row higher, at y 116.64 um, the first row clear
+     - The spine is placed two rows higher, at y 116.64 um, the first row
+       clear of the halo; legalization set it at (110.97, 115.29) um, east
        of the halo.
      - run regfile: placement and the floorplan check pass
    * - R3

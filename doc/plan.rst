@@ -835,7 +835,9 @@ The stacks meet back to back on every lane boundary, the die's centre too,
 so the clk_dac trunk climbs from its pin through buffers in the south strip
 (y 3.0 um) and in the centre channel of the droop band (y 43.0 um), crosses
 the file band over the files on M5 without a buffer, and reaches the spine
-buffer in the north strip (y 116.10 um), above the stacks. The spine feeds
+buffer in the north strip, placed at y 116.64 um, the first row clear of
+the files' halo, and moved by legalization to (110.97, 115.29) um, beside
+the halo, in the signed-off layout. The spine feeds
 each lane's leaf buffer 12 rows below the core's top edge at the lane
 centre, as in the standard block. The tree builder clocks every other
 register from the pin, the write clock gates among them. The files' rclk

@@ -26,7 +26,7 @@ fp2        the outline sized for exactly 50%: die       +4.8     1 gcell edge   
            places otherwise
 fp1b       fp1 with a write-clock gate for each file,   -0.7     no overflow;     sign-off failed on clock
            one macro clock pin to a leaf, the spine              setup +3.0 /     slew at TT (61.2 ps) and
-           one row higher, M7 straps every 10.8 um               +2.2 ps, hold    the power goal (run
+           two rows higher, M7 straps every 10.8 um              +2.2 ps, hold    the power goal (run
                                                                  -1.7 / +6.3 ps   regfile2)
 fp1c       fp1b with each leaf that takes a macro       -0.7     as fp1b          every check passes but the
            clock pin driven one size up                                           power goal (runs regfile3
@@ -76,8 +76,9 @@ Fixes, in fp1b and fp1c:
   own clock gate stay on the tree.
 - The derivative's grid has M7 straps every 10.8 um in place of 21.6 um.
 - The derate covers ``fake*``, so the register files too.
-- The spine buffer stands at y 116.64 um, clear of the files' halo (design
-  review, R2).
+- The spine buffer is placed at y 116.64 um, the first row clear of the
+  files' halo (design review, R2); legalization set it at (110.97,
+  115.29) um, east of the halo.
 
 Run regfile2, on fp1b, passed every group but clocks and the goals: clock
 slew at TT was 61.2 ps at u_ea_qo.code[42], on the leaf that took file 2 of

@@ -576,8 +576,8 @@ last column gives the paths and the diagnosis.
        93.9 ps in the clock report; the layout was rebuilt at 4 threads
        during the run (2026-12-22-regfile)
    * - regfile2
-     - fp1b: write-clock gates, one macro clock pin to a leaf, spine one
-       row higher, M7 every 10.8 um
+     - fp1b: write-clock gates, one macro clock pin to a leaf, spine two
+       rows higher, M7 every 10.8 um
      - GDS
      - +2.7 ps (sign-off)
      - 0
