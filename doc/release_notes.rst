@@ -59,10 +59,10 @@ power on the workload, TT      88.13 mW                123.34 mW
 SLVT share of logic cells      14.0%                   24.7%
 =============================  ======================  ======================
 
-The derivative meets every target of its limits, and its sign-off (run
-regfile, ``signoff run signoff/rfdac_regfile.toml --record``) fails only
-its own power goal of 88.53 mW, release 1.1's, which is listed among the
-open sign-off items. The kit's views charge 1.345 pJ for every edge of
+The derivative meets every target of its limits. Its sign-off (run
+regfile, ``signoff run signoff/rfdac_regfile.toml --record``) gives SIGNOFF
+OPEN: every check passes but its own power goal of 88.53 mW, release 1.1's,
+which is listed among the open sign-off items. The kit's views charge 1.345 pJ for every edge of
 every clock pin of a memory macro, whatever its size, so the 16 register
 files' read clocks, which run on every live cycle, draw 45.8 mW where
 release 1.1's four cell-error SRAMs drew 11.4 mW. The logic takes 31.2 mW,
@@ -75,8 +75,9 @@ not show. Every figure through the register files rests on their typical
 timing view and is an estimate.
 
 The release run (run release-1.5, ``signoff run signoff/rfdac_regfile.toml
---release``) gives SIGNOFF FAIL with 28 checks passed, on the power goal alone, as the release bars allow nothing open. The derivative's views pass their check
-(``make VARIANT=regfile check-views``, and its self test).
+--release``) gives SIGNOFF FAIL with 28 checks passed, on the power goal
+alone, since the release bars allow nothing open. The derivative's views
+pass their check (``make VARIANT=regfile check-views``) and its self test.
 
 =======================  =====================================================
 Release 1.5              Where
