@@ -74,8 +74,15 @@ one chunk leaves the other seven unchanged, which release 1.1's tests did
 not show. Every figure through the register files rests on their typical
 timing view and is an estimate.
 
-The release run (run release-1.5, ``signoff run signoff/rfdac_regfile.toml
---release``) gives SIGNOFF FAIL with 28 checks passed, on the power goal
+Run full14, ``make signoff`` on a clean checkout of commit 549dc26 (154
+min), built every release and the derivative and gave SIGNOFF PASS for
+releases 1.0 and 1.1, the compact derivative and the speed grade, and
+SIGNOFF OPEN for release 1.2 and the derivative, each on its own power goal
+alone. Every own check passed on all six layouts but release 1.1's listed
+clock-arrival comparison; the five earlier final DEFs equal run full13's
+byte for byte, and the derivative's equals its working build's (md5
+132c7f1a). The release run (run release-1.5, ``signoff run
+signoff/rfdac_regfile.toml --release``) gives SIGNOFF FAIL with 28 checks passed, on the power goal
 alone, since the release bars allow nothing open. The derivative's views
 pass their check (``make VARIANT=regfile check-views``) and its self test.
 

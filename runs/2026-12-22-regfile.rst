@@ -111,3 +111,24 @@ meets the goal by these views.
 
 Not checked: the figures through the register files rest on their typical
 view and are estimates; drc ran on 55 of the die's 273 windows.
+
+The whole sign-off
+------------------
+
+Run full14, ``make THREADS=8 signoff`` on a clean checkout of commit
+549dc26, alone, ended well in 154 min:
+
+.. code-block:: text
+
+   SIGNOFF PASS rfdac: 29 passed
+   SIGNOFF PASS rfdac_eco1: 30 passed
+   own check failed: check-eco-arrivals, a listed miss of rfdac_eco1 in tb/pending
+   SIGNOFF OPEN rfdac_eco2 (not signed off): 29 passed; open: goals
+   SIGNOFF PASS rfdac_compact: 29 passed
+   SIGNOFF PASS rfdac_fast: 29 passed
+   SIGNOFF OPEN rfdac_regfile (not signed off): 28 passed; open: goals
+
+The final DEFs of releases 1.0 to 1.4 equal run full13's (md5 89b52d44,
+1ae5e81a, 99f71df8, d63f414b and 26ff87d0), so the changes to the shared
+scripts moved none of them, and the derivative's equals its working build's
+(132c7f1a).

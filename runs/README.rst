@@ -643,6 +643,24 @@ last column gives the paths and the diagnosis.
        check passed on all five layouts but eco1's clock arrivals, its
        listed miss; the five final DEFs equal full12's byte for byte
        (2026-12-22-speed-grade)
+   * - full14
+     - clean clone of commit 549dc26, releases 1.0 to 1.5
+     - GDS
+     - +3.0 ps (sign-off, releases 1.0 to 1.2), +2.5 ps (compact), +2.4 ps
+       (fast), +3.0 ps (regfile)
+     - 0
+     - +2.4 ps (sign-off, releases 1.0 to 1.2), +2.5 ps (compact), +2.2 ps
+       (fast), +3.0 ps (regfile)
+     - 0
+     - pass
+     - n/a
+     - ``make signoff`` ends well in 154 min, alone: SIGNOFF PASS for
+       release 1.0 (29 checks), eco1 (30), compact (29) and fast (29),
+       SIGNOFF OPEN for eco2 (29 passed) and regfile (28 passed), each on
+       its power goal alone; every own check passed on all six layouts but
+       eco1's clock arrivals, its listed miss; the five earlier final DEFs
+       equal full13's byte for byte, and regfile's equals its working
+       build's (132c7f1a) (2026-12-22-regfile)
 
 The excerpts of release 1.5, the register-file derivative, are
 ``signoff-regfile.txt``, ``paths-regfile.txt``, ``lane-skew-regfile.txt``,
