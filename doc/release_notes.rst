@@ -384,8 +384,8 @@ attempts and what failed on the way.
    :alt: cells that the power recovery changed
    :width: 400
 
-   The cells that the power recovery of release 1.2 changed. The README's
-   picture is the routed layout of release 1.2.
+   The cells that the power recovery of release 1.2 changed. The routed
+   layout of release 1.2 is ``runs/layout-eco2.png``.
 
 Release 1.2 is commit 9569f32. ``make signoff`` from a clean checkout of
 commit b756c65 (run full9), whose stages, checks and sign-off
@@ -489,7 +489,7 @@ excerpts                 ``runs/signoff-eco2.txt`` (run full9),
                          ``runs/paths-eco2.txt``, ``runs/lane-skew-eco2.txt``,
                          ``runs/signoff-release-1.2.txt`` (run release-1.2)
 open item                ``rfdac_eco2:goals:power_mw`` in ``tb/pending``
-pictures                 ``runs/layout.png``, ``runs/eco2-area.png``
+pictures                 ``runs/layout-eco2.png``, ``runs/eco2-area.png``
 =======================  =====================================================
 
 Release 1.1: an underflow repeats the beat before

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every layout run of the block, on 2026-12-21 and 2026-12-22, with the figures that decided
+Every layout run of the block, from 2026-12-21 to 2026-12-23, with the figures that decided
 the next step. Slacks are the worst at SS unless stated. "Flow" figures come
 from the flow's own timer (``make report``, router extraction, propagated
 clocks); "sign-off" figures from ``signoff run``. Each record named in the
@@ -624,7 +624,11 @@ last column gives the paths and the diagnosis.
      - n/a
      - all 35 steps passed in 753 s (``make ci`` 745 s), the chains of the
        speed grade (552 s) and the register-file derivative (519 s) the
-       longest
+       longest, then rfdac (333 s), compact (246 s), eco (221 s) and
+       function (182 s); the longest steps were the function checks of
+       the register-file derivative (257 s), of the speed grade (245 s), of
+       ECO eco1 (221 s) and of the standard block (182 s), and the four
+       early sign-off runs (107 to 128 s)
    * - full13
      - clean clone of commit 25c82f9, releases 1.0 to 1.4 with the grade's
        bench patch
@@ -661,6 +665,22 @@ last column gives the paths and the diagnosis.
        eco1's clock arrivals, its listed miss; the five earlier final DEFs
        equal full13's byte for byte, and regfile's equals its working
        build's (132c7f1a) (2026-12-22-regfile)
+   * - clean11
+     - clean clone of commit b2d42d4, releases 1.0 and 1.1, on 2026-12-23
+     - GDS
+     - +3.0 ps (sign-off, release 1.1)
+     - 0
+     - +2.4 ps (sign-off, release 1.1)
+     - 0
+     - pass
+     - 6,579.0 um2
+     - ``make ECO=eco1 signoff-layout`` (32 min) and then ``make
+       signoff-layout`` (21 min), alone: SIGNOFF PASS for eco1 (30 checks)
+       and release 1.0 (29 checks), every own check passed but eco1's clock
+       arrivals, its listed miss; final DEFs equal full14's (89b52d44,
+       1ae5e81a); the figures of the README's targets table and of the
+       release notes' section Release 1.1, and the layout picture
+       ``layout-eco1.png``
 
 The excerpts of release 1.5, the register-file derivative, are
 ``signoff-regfile.txt``, ``paths-regfile.txt``, ``lane-skew-regfile.txt``,
@@ -688,12 +708,18 @@ The excerpts of release 1.2 are ``signoff-eco2.txt``, ``paths-eco2.txt``,
 ``lane-skew-eco2.txt``, the picture ``eco2-area.png`` and ``power-eco2.txt``
 (the power reports of releases 1.1 and 1.2), from ``make ECO=eco2 records
 RECORD_NAME=eco2`` on the layout of full9, and ``signoff-release-1.2.txt``
-from the release run.
+from the release run. Its layout picture ``layout-eco2.png`` is the
+picture that ``make ECO=eco2 final`` draws of that layout.
 
 The excerpts of release 1.1 are ``signoff-eco1.txt``, ``paths-eco1.txt``,
 ``lane-skew-eco1.txt`` and the picture ``eco1-area.png``, from ``make ECO=eco1
 records RECORD_NAME=eco1`` on the layout of full8, and
-``signoff-release-1.1.txt`` from the release run.
+``signoff-release-1.1.txt`` from the release run. Run clean11 adds
+``signoff-clean11.txt``, ``paths-clean11.txt``, ``lane-skew-clean11.txt`` and
+``power-clean11.txt`` (the power reports of releases 1.0 and 1.1), from
+``make ECO=eco1 record-excerpts record-signoff record-power
+RECORD_NAME=clean11``, and the layout picture ``layout-eco1.png``, which
+``make ECO=eco1 final`` drew of that layout.
 
 Sign-off report excerpts: ``signoff-2026-12-21-full2.txt`` (route-3),
 ``signoff-2026-12-21-full3.txt`` (route-4), ``signoff-2026-12-21-full4.txt``
