@@ -6,8 +6,20 @@ with the runs that made them, and what stays open. Runs are named as in the
 table of runs (Runs), which gives each run's build, stage and outcome. The
 README (Blueberry-RFDAC, sections Which releases are signed off and Targets
 and results) says which releases are signed off and sets the
-specification's targets against each layout's results. Each section ends
-with a table of where the release's build, configuration and records are.
+specification's targets against the results of release 1.1, the standard
+block that is handed off. Each section holds its release's targets table,
+the specification's targets against that release's results with the run
+of each figure, and ends with a table of where the release's build,
+configuration and records are.
+
+In the targets tables, slacks, throughput, latency, IR drop, outline,
+DRC, LVS, routing, coverage, mutants and power come from sign-off (the
+testbench inside it for throughput and latency), clock, lane, cell and
+leakage figures from the project's own reports of the layout, and placed
+slack from the flow's placement report. Utilization counts cells
+(synthesized at the floorplan, sign-off's cell area routed) and the
+macros. The SRAMs and register files have only a typical timing view, so
+every figure through them is an estimate.
 
 Release 1.5: the register-file derivative
 -----------------------------------------
@@ -82,9 +94,95 @@ alone. Every own check passed on all six layouts but release 1.1's listed
 clock-arrival comparison; the five earlier final DEFs equal run full13's
 byte for byte, and the derivative's equals its working build's (md5
 132c7f1a). The release run (run release-1.5, ``signoff run
-signoff/rfdac_regfile.toml --release``) gives SIGNOFF FAIL with 28 checks passed, on the power goal
-alone, since the release bars allow nothing open. The derivative's views
-pass their check (``make VARIANT=regfile check-views``) and its self test.
+signoff/rfdac_regfile.toml --release``) gives SIGNOFF FAIL with 28
+checks passed, on the power goal alone, since the release bars allow
+nothing open. The derivative's views pass their check (``make
+VARIANT=regfile check-views``) and its self test. Release 1.5 is commit
+190811c: the commits after it up to 549dc26, whose build run full14 made,
+change only documents and run records.
+
+Targets and results of the register-file derivative, each figure of run
+regfile (``signoff run signoff/rfdac_regfile.toml --record`` on its working
+build) or of the project's reports and the flow's placement report of that
+layout. Its limits are the standard block's, but where its own limits set
+them: a latency of exactly 17 cycles, a die of at most 25,120 um2, and a
+stated power of 1.25 mW for each register file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Target
+     - Limit
+     - Release 1.5
+   * - setup, func, SS, TT, FF
+     - no negative slack at 0.941 ns
+     - +3.4, +3.0, +3.2 ps (regfile)
+   * - setup, scan_shift, SS / FF
+     - no negative slack
+     - +245 / +607 ps (regfile)
+   * - hold, func, SS, TT, FF
+     - no negative slack
+     - +3.0, +7.9, +6.3 ps (regfile)
+   * - hold, scan_shift, SS / FF
+     - no negative slack
+     - +25.1 / +6.3 ps (regfile)
+   * - placed design at SS
+     - WNS no worse than -47 ps (5% of the period), with scan and clock
+       gates, ideal clocks
+     - -0.7 ps (the flow's placement report of the signed-off layout)
+   * - throughput per array
+     - 2.125 GS/s
+     - 2.1254 GS/s (regfile)
+   * - latency to the pins
+     - exactly 17 cycles
+     - 17 cycles, spread 0 (regfile)
+   * - clk_dac insertion / skew
+     - 350 / 80 ps
+     - 211.9 / 38.6 ps at SS, 126.9 / 25.4 ps at FF (regfile)
+   * - clk_rx insertion
+     - 350 ps
+     - 151.9 ps at SS, 101.6 ps at FF (regfile)
+   * - lane data offset
+     - 35 ps from the lane clock's half-period point
+     - -15.6 to -4.7 ps at SS, -11.4 to -1.4 ps at FF (regfile)
+   * - lane window margin
+     - no negative margin, with uncertainty and derates
+     - +3.3 ps at SS, +3.2 ps at FF (worst bit, regfile)
+   * - lane-to-lane spread
+     - 120 ps
+     - 6.5 ps at SS, 6.7 ps at FF (regfile)
+   * - forwarded clock duty cycle
+     - stated
+     - 49.5 to 49.7% at SS, 49.1 to 49.3% at FF (regfile)
+   * - SLVT share
+     - 32% of instances at most
+     - 24.7% of logic cells, 16.5% with fill and taps (regfile)
+   * - static IR drop, VDD / VSS
+     - 2% per rail
+     - 1.30 / 1.49% (regfile)
+   * - outline
+     - 25,120 um2 at most
+     - 25,112 um2, 200.448 by 125.280 um (regfile)
+   * - utilization
+     - 50% at the floorplan
+     - 48.8% at the floorplan, 54.1% routed (regfile)
+   * - DRC, LVS, routing
+     - no marker beyond a stock block's
+     - 0 judged DRC markers in the 55 windows drawn of 273, LVS clean, 0
+       router violations (regfile)
+   * - size
+     - about 50,000 placed instances
+     - 45,418 logic cells and 4,845 taps (regfile)
+   * - coverage, mutants
+     - 90% of lines and branches; 26 of 30, 14 of 20
+     - 100% lines, 99.4% branches; 96.7% and 95% caught (regfile)
+   * - power, workload at TT
+     - own goal 88.53 mW, release 1.1's
+     - 123.34 mW, 92.5 mW of it the macros'; missed, listed (regfile)
+   * - leakage of the logic at SS
+     - reported
+     - 0.79 mW (regfile)
 
 =======================  =====================================================
 Release 1.5              Where
@@ -184,7 +282,8 @@ are caught as release 1.1's configuration catches them at 0.941 ns (29 of
 on the synthesized and final netlists. ``signoff run
 signoff/rfdac_fast.toml --record`` (run fast5) gave SIGNOFF PASS with 28
 checks, and the release run (run release-1.4b, ``--release``) SIGNOFF PASS
-with 29. The own check ``check-bench-aim`` still runs release 1.1's bench
+with 29; both ran on the tree of commit 9bccafa, which is release 1.4.
+The own check ``check-bench-aim`` still runs release 1.1's bench
 alone at 0.833, 0.830 and 0.840 ns, and ``bench-tail-selftest`` sees the
 patched bench fail on one wrong tail beat. The derivation of the longest
 wait and of the periods at which the aim can't hold is in the run record
@@ -229,6 +328,93 @@ Open in release 1.4:
   layouts.
 - Sign-off's drc checks a draw of 62 of the grade's 308 windows.
 - The open items of the earlier releases below still stand.
+
+Targets and results of the speed grade, each figure with its run: run
+fast4 (``make VARIANT=fast signoff-layout`` on a clean checkout of commit
+6600592, whose final DEF equals that of the grade's working build, md5
+26ff87d0), or run fast3 or fast5 (the grade's sign-off with its bench
+patch, on the same layout) where named. Its limits are the standard
+block's, but where the grade's own limits set them: clk_dac and the lane
+clocks at 0.833 ns, at least 2.4 GS/s per array, a latency of at most 17
+cycles with no spread, a placed WNS no worse than -41.6 ps, and no power
+limit, the stated SRAM power being scaled to the clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Target
+     - Limit
+     - Release 1.4
+   * - setup, func, SS, TT, FF
+     - no negative slack at 0.833 ns
+     - +2.8, +2.4, +2.5 ps (fast4)
+   * - setup, scan_shift, SS / FF
+     - no negative slack
+     - +115 / +474 ps (fast4)
+   * - hold, func, SS, TT, FF
+     - no negative slack
+     - +2.2, +7.5, +6.8 ps (fast4)
+   * - hold, scan_shift, SS / FF
+     - no negative slack
+     - +21.2 / +6.8 ps (fast4)
+   * - placed design at SS
+     - WNS no worse than -41.6 ps (5% of the period), with scan and clock
+       gates, ideal clocks
+     - +20.3 ps (fast4)
+   * - throughput per array
+     - 2.4 GS/s
+     - 2.401 GS/s (fast4)
+   * - latency to the pins
+     - 17 cycles at most from the input register, no spread
+     - 17 cycles, spread 0 (fast4)
+   * - clk_dac insertion / skew
+     - 350 / 80 ps
+     - 211.5 / 32.8 ps at SS, 136.4 / 31.6 ps at FF (fast4)
+   * - clk_rx insertion
+     - 350 ps
+     - 137.9 ps at SS, 92.2 ps at FF (fast4)
+   * - lane data offset
+     - 35 ps from the lane clock's half-period point
+     - -15.9 to -4.1 ps at SS, -11.4 to -0.7 ps at FF (fast4)
+   * - lane window margin
+     - no negative margin, with uncertainty and derates
+     - +2.9 ps at SS, +2.6 ps at FF (worst bit, fast4)
+   * - lane-to-lane spread
+     - 120 ps
+     - 3.3 ps at SS, 3.5 ps at FF (fast4)
+   * - forwarded clock duty cycle
+     - stated
+     - 49.2 to 49.5% at SS, 49.2 to 49.3% at FF (fast4)
+   * - SLVT share
+     - 32% of instances at most
+     - 21.2% of logic cells, 10.8% with fill and taps (fast4)
+   * - static IR drop, VDD / VSS
+     - 2% per rail
+     - 1.35% (9.4 mV) / 1.28% (fast3)
+   * - outline
+     - 29,630 um2 at most
+     - as the standard block
+   * - utilization
+     - 50% at the floorplan
+     - 50.5% at the floorplan, 54.5% routed (fast4)
+   * - DRC, LVS, routing
+     - no marker beyond a stock block's
+     - 0 judged DRC markers in the 62 windows drawn, LVS clean, 0 router
+       violations (fast4)
+   * - size
+     - about 50,000 placed instances
+     - 45,670 logic cells and 3,438 taps (fast4)
+   * - coverage, mutants
+     - 90% of lines and branches; 26 of 30, 14 of 20
+     - 100% lines, 99.4% branches; 96.7% and 95% caught, at 0.833 ns
+       (fast5)
+   * - power, workload at TT
+     - none
+     - 99.54 mW at 1.2 GHz, 36.16 mW of it stated SRAM power (fast4)
+   * - leakage of the logic at SS
+     - reported
+     - 0.79 mW (fast4)
 
 =======================  =====================================================
 Release 1.4              Where
@@ -350,6 +536,65 @@ Open in release 1.3, and written down in the run records:
 - The review's alternative floorplan, with the cell-error SRAMs stacked in
   columns at the die's edges, was not tried.
 - The open items of the earlier releases below still stand.
+
+Targets and results of the compact derivative, each figure with its run
+(run compact, the working build of commit b963c42, or the release run
+release-1.3). Its limits are the standard block's, but where its own
+floorplan targets and goals set them (utilization, outline, power):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Target
+     - Limit
+     - Release 1.3
+   * - setup, func, SS, FF
+     - no negative slack at 0.941 ns
+     - +2.8 ps at SS, +2.6 ps at FF (compact)
+   * - setup, scan_shift, SS / FF
+     - no negative slack
+     - +187 / +563 ps (compact)
+   * - hold, func, SS, FF
+     - no negative slack
+     - +2.5 ps at SS, +4.9 ps at FF (compact)
+   * - hold, scan_shift, SS / FF
+     - no negative slack
+     - +23.6 / +4.9 ps (compact)
+   * - clk_dac insertion / skew
+     - 350 / 80 ps
+     - 201.0 / 34.5 ps at SS, 123.0 / 21.2 ps at FF (compact)
+   * - clk_rx insertion
+     - 350 ps
+     - 149.3 ps at SS, 99.6 ps at FF (compact)
+   * - lane window margin
+     - no negative margin, with uncertainty and derates
+     - +2.9 ps at SS, +2.7 ps at FF (worst bit, compact)
+   * - lane-to-lane spread
+     - 120 ps
+     - 2.3 ps at SS, 2.7 ps at FF (compact)
+   * - SLVT share
+     - 32% of instances at most
+     - 15.0% of logic cells (compact)
+   * - static IR drop, VDD / VSS
+     - 2% per rail
+     - 1.09 / 1.07% (compact)
+   * - outline
+     - 29,630 um2 at most; own goal 23,700 um2
+     - 23,410 um2, 193.536 by 120.960 um (compact)
+   * - utilization
+     - 58 to 70% of the core at placement, the derivative's own floorplan
+       target
+     - 63.9% at the floorplan, 68.4% routed (compact)
+   * - DRC, LVS, routing
+     - no marker beyond a stock block's
+     - SIGNOFF PASS, drc on 52 of the 260 windows (release-1.3)
+   * - size
+     - about 50,000 placed instances
+     - 45,121 logic cells (compact)
+   * - power, workload at TT
+     - own goal 88.53 mW
+     - 88.01 mW (compact)
 
 =======================  =====================================================
 Release 1.3              Where
@@ -479,6 +724,92 @@ Release 1.1 builds with ``make ECO=eco1 final`` into ``build/eco1`` and
 release 1.0 with ``make final`` into ``build/rfdac``, and ``make ECO=eco2
 final`` builds both before the recovery.
 
+Targets and results of release 1.2, each figure with its run (full9, or
+full6 for the placement that the ECOs keep):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Target
+     - Limit
+     - Release 1.2
+   * - setup, func, SS, TT, FF
+     - no negative slack at 0.941 ns
+     - +3.6, +3.0, +3.0 ps (full9)
+   * - setup, scan_shift, SS / FF
+     - no negative slack
+     - +270 / +621 ps (full9)
+   * - hold, func, SS, TT, FF
+     - no negative slack
+     - +2.4, +7.5, +8.1 ps; +8.1 ps and more away from the lane windows
+       (full9)
+   * - hold, scan_shift, SS / FF
+     - no negative slack
+     - +25.6 / +8.1 ps (full9)
+   * - placed design at SS
+     - WNS no worse than -47 ps (5% of the period), with scan and clock
+       gates, ideal clocks
+     - +3.6 ps (full6, release 1.0, whose placement the ECOs keep)
+   * - throughput per array
+     - 2.125 GS/s
+     - 2 codes per cycle, 2.1254 GS/s (full9)
+   * - latency to the pins
+     - 20 cycles at most from the input register, fixed
+     - 17 cycles in every streaming run, spread 0 (full9)
+   * - clk_dac insertion / skew
+     - 350 / 80 ps
+     - 216.9 / 29.8 ps at SS, 132.4 / 21.1 ps at FF (full9)
+   * - clk_rx insertion
+     - 350 ps
+     - 147.0 ps at SS, 98.4 ps at FF (full9)
+   * - lane data offset
+     - 35 ps from the lane clock's half-period point
+     - -15.9 to -4.9 ps at SS, -11.2 to -1.3 ps at FF (full9)
+   * - lane window margin
+     - no negative margin, with uncertainty and derates
+     - +2.9 ps at SS, +3.2 ps at FF (worst bit); sign-off slack +2.4 ps
+       (full9)
+   * - lane-to-lane spread
+     - 120 ps
+     - 3.8 ps at SS and at FF (full9)
+   * - lane clock pins
+     - each edge 15 to 135 ps after the mean clk_dac arrival, so within
+       120 ps of each other
+     - slack 19.3 ps at SS (latest edge), 21.4 ps at FF (earliest edge)
+       (full6); the ECOs move the lane clocks by 0.2 ps at most
+   * - forwarded clock duty cycle
+     - stated
+     - 49.5 to 49.6% at SS, 49.2 to 49.3% at FF (full9)
+   * - SLVT share
+     - 32% of instances at most
+     - 14.0% of logic cells, 9.4% with fill and taps (full9)
+   * - static IR drop, VDD / VSS
+     - 2% per rail
+     - 1.19% (8.3 mV) / 1.13% (full9)
+   * - outline
+     - 29,630 um2 at most
+     - 29,628 um2, 217.728 by 136.080 um (full9)
+   * - utilization
+     - 50% at the floorplan
+     - 50.4% at the floorplan, 54.0% routed (full9)
+   * - DRC, LVS, routing
+     - no marker beyond a stock block's
+     - 0 judged DRC markers in the 62 windows drawn, LVS clean, 0 router
+       violations (full9)
+   * - size
+     - about 50,000 placed instances
+     - 45,822 cells and 3,438 taps (full9)
+   * - coverage, mutants
+     - 90% of lines and branches; 26 of 30, 14 of 20
+     - 100% lines, 99.4% branches; 96.7% and 95% caught (full9)
+   * - power, workload at TT
+     - 86.9 mW at most, the release's own goal
+     - 88.13 mW, 56.9 mW of it the SRAMs'; missed, listed (full9)
+   * - leakage of the logic at SS
+     - reported
+     - 0.534 mW (full9)
+
 =======================  =====================================================
 Release 1.2              Where
 =======================  =====================================================
@@ -566,6 +897,117 @@ that its ECO routed again. The miss is listed among the open sign-off items
 as ``own:rfdac_eco1:check-eco-arrivals``, and ``make signoff`` counts a
 failing own check as a listed miss only where such a row names it.
 
+Release 1.1 is the standard block that is handed off, and the README's
+targets table gives its figures. Run clean11 made them: ``make ECO=eco1
+signoff-layout`` and then ``make signoff-layout`` on a clean checkout of
+commit b2d42d4, which rebuilt the final DEFs of releases 1.0 and 1.1 equal
+to run full14's byte for byte (md5 89b52d44 and 1ae5e81a), gave SIGNOFF PASS
+for both, and passed every own check but the listed clock-arrival
+comparison. Against release 1.0 in the same run, release 1.1 differs by
+more than 0.5 ps or 0.1% only in setup slack of scan_shift (+270.3 against
++272.2 ps at SS, +620.5 against +621.3 ps at FF); the cause was not
+traced.
+
+.. figure:: ../runs/layout-eco1.png
+   :alt: routed layout of release 1.1
+   :width: 400
+
+   The routed layout of release 1.1 (run clean11).
+
+Targets and results of release 1.1, every figure of run clean11:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Target
+     - Limit
+     - Release 1.1 (run clean11)
+   * - setup, func
+     - no negative slack at 0.941 ns, with 28 ps of setup uncertainty and
+       5% OCV
+     - +3.6, +3.0, +3.0 ps at SS, TT, FF
+   * - hold, func
+     - no negative slack
+     - +2.4, +7.5, +8.2 ps at SS, TT, FF
+   * - setup, scan_shift
+     - no negative slack at the 10 ns scan clock
+     - +270.3 / +620.5 ps at SS / FF (release 1.0: +272.2 / +621.3 ps)
+   * - hold, scan_shift
+     - no negative slack
+     - +25.6 / +8.2 ps at SS / FF
+   * - placed WNS at SS
+     - WNS no worse than -47 ps (5% of the period), with scan and clock
+       gates, ideal clocks
+     - +3.6 ps (release 1.0's placement)
+   * - throughput per array
+     - 2.125 GS/s
+     - 2.1254 GS/s, 2 codes a cycle
+   * - latency to the pins
+     - 20 cycles at most from the input register, fixed
+     - 17 cycles, spread 0
+   * - clk_dac insertion, skew
+     - 350 ps, 80 ps
+     - 216.9, 29.8 ps SS; 132.4, 21.1 ps FF
+   * - clk_rx insertion
+     - 350 ps
+     - 147.0 ps at SS, 98.4 ps at FF
+   * - lane data offset
+     - 35 ps from the lane clock's half-period point
+     - -15.9..-4.9 ps SS, -11.2..-1.3 ps FF
+   * - lane window margin
+     - no negative margin, with 28 / 8 ps of uncertainty and 5% derates
+     - 2.9 ps at SS, 3.2 ps at FF
+   * - array setup, hold
+     - 70 ps, 50 ps at the pins, to the lane clock
+     - 369.4 ps, 378.1 ps to spare
+   * - lane-to-lane spread
+     - 120 ps
+     - 3.8 ps at SS and at FF
+   * - lane clock pins against clk_dac
+     - each edge 15 to 135 ps after the mean clk_dac arrival, so within
+       120 ps of each other
+     - setup 17.6 ps at SS (the clock report's clk_dac group, 29.2 ps
+       without the lane clock pins); hold at least 8.9 ps at FF (that
+       group's worst, a scan path)
+   * - lane clock duty cycle
+     - stated
+     - 49.5 to 49.6% SS, 49.2 to 49.3% FF
+   * - SLVT share
+     - 32% of instances at most
+     - 9.9% of instances, 19.2% of logic
+   * - static IR drop
+     - 2% per rail
+     - 1.19% VDD (8.35 mV), 1.13% VSS
+   * - outline
+     - 1.6:1, long side north, 29,630 um2 at most
+     - 217.728 by 136.080 um, 29,628 um2
+   * - utilization
+     - 50% at the floorplan
+     - 50.4% at the floorplan, 54.4% routed
+   * - layers
+     - signals on M1 to M7, power on M8 and M9
+     - no net above M7, supply pins on M9
+   * - DRC, LVS, routing
+     - no class of marker beyond a stock block's
+     - 0 judged DRC markers in the 62 of 308 windows drawn, LVS clean, 0
+       router violations
+   * - size
+     - about 50,000 placed instances
+     - 45,822 cells and 3,438 taps
+   * - coverage
+     - 90% of lines and branches
+     - 100% of lines, 99.4% of branches
+   * - mutants caught
+     - 26 of 30, 14 of 20
+     - 29 of 30, 19 of 20
+   * - power, workload, TT
+     - none; reported
+     - 88.53 mW, 56.9 mW of it the SRAMs'
+   * - logic leakage at SS
+     - none; reported
+     - 0.655 mW
+
 Closed in this release: the change itself, with its review, its testbench
 runs and their coverage and mutants, an ECO that keeps every other cell,
 the ports, pins, outline and clock trees of release 1.0, the lane and clock
@@ -601,7 +1043,11 @@ run record               ``runs/2026-12-21-eco1.rst``
 excerpts                 ``runs/signoff-release-1.1.txt`` (run release-1.1)
 open item                ``own:rfdac_eco1:check-eco-arrivals`` in
                          ``tb/pending``
-picture                  ``runs/eco1-area.png``
+clean11 excerpts         ``runs/signoff-clean11.txt``,
+                         ``runs/paths-clean11.txt``,
+                         ``runs/lane-skew-clean11.txt``,
+                         ``runs/power-clean11.txt``
+pictures                 ``runs/layout-eco1.png``, ``runs/eco1-area.png``
 =======================  =====================================================
 
 Release 1.0: the standard block

@@ -58,7 +58,7 @@ same for every make call of one build.
 Figures
 -------
 
-The figures of full6 are those of the README's table. Excerpts:
+At release 1.0 the README's targets table gave the figures of full6. Excerpts:
 ``signoff-2026-12-21-full6.txt`` (the whole run), ``paths-full6.txt`` (the
 worst setup and hold path at SS and FF in each mode), ``lane-skew-full6.txt``
 (the per-lane skew summary at SS and FF) and ``units-full6.png`` (the
