@@ -903,8 +903,9 @@ signoff-layout`` and then ``make signoff-layout`` on a clean checkout of
 commit b2d42d4, which rebuilt the final DEFs of releases 1.0 and 1.1 equal
 to run full14's byte for byte (md5 89b52d44 and 1ae5e81a), gave SIGNOFF PASS
 for both, and passed every own check but the listed clock-arrival
-comparison. Against release 1.0 in the same run, release 1.1 differs by
-more than 0.5 ps or 0.1% only in setup slack of scan_shift (+270.3 against
+comparison. Against release 1.0 in the same run, release 1.1's figures in
+that table differ by more than 0.5 ps or 0.1% only in setup slack of
+scan_shift (+270.3 against
 +272.2 ps at SS, +620.5 against +621.3 ps at FF); the cause was not
 traced.
 

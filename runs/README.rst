@@ -629,6 +629,21 @@ last column gives the paths and the diagnosis.
        the register-file derivative (257 s), of the speed grade (245 s), of
        ECO eco1 (221 s) and of the standard block (182 s), and the four
        early sign-off runs (107 to 128 s)
+   * - ci11
+     - clean clone of commit ac43e40, ``.ci/run`` with an empty HOME, alone
+       (load average 0.15 at the start)
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - all 35 steps passed in 891 s (``make ci`` 883 s), the chains of the
+       speed grade (631 s) and the register-file derivative (600 s) the
+       longest, then rfdac (393 s), compact (296 s), eco (278 s) and
+       function (221 s); each chain took 14 to 26% longer than in ci10,
+       with the same steps and scheme, and the cause was not traced
    * - full13
      - clean clone of commit 25c82f9, releases 1.0 to 1.4 with the grade's
        bench patch
