@@ -14,6 +14,10 @@ simulate_netlist = $(call simulate,$(1),$(2),$(3),$(4),$(5),-nospecify $(6))
 # value in two states instead of X: as simulate, then module and seed.
 simulate_random_start = $(call simulate,$(1),$(2),$(3),$(4),$(5),--two-state=random:$(8) --two-state-module $(7) $(6))
 
+# The same with every register and memory starting at 0, as the sign-off
+# runs of the testbench start: as simulate.
+simulate_zero_start = $(call simulate,$(1),$(2),$(3),$(4),$(5),--x-initial 0 $(6))
+
 check_simulator = command -v $(SIM_EXE) > /dev/null || { echo "not found: $(SIM_EXE)"; exit 1; }
 
 # power activity
