@@ -8,12 +8,15 @@ SECOND_ORDER_LEVELS ?= 6
 THREADS ?= 8
 
 # ECO=NAME builds the functional ECO of that name on the released layout,
-# in build/NAME, from the released tree with the patch in eco/ applied.
+# in build/NAME, from the released tree with the patch in eco/ applied. A
+# functional ECO with ECO_START_NAME starts instead from the layout of that
+# functional ECO, whose patch is applied first.
 # ECO=NAME in RECOVERY_ECOS is the power recovery on the layout of the
 # functional ECO BASE_ECO, with that ECO's function and sources, and an
 # SLVT share no higher than that layout's.
 ECO ?=
 RECOVERY_ECOS = eco2
+RECOVERY = $(filter $(ECO),$(RECOVERY_ECOS))
 #
 # VARIANT=NAME builds a derivative of the block in build/NAME, with the
 # floorplan settings of that name in flow/variant.tcl and the function of
@@ -52,8 +55,8 @@ DESIGN_JSON = $(BASE_BUILD)/src/design.json
 SLVT_LIMIT = 19.2
 else
 BUILD = build/$(ECO)
-BASE_ECO =
-BASE_BUILD = build/$(DESIGN_TOP)
+BASE_ECO = $(ECO_START_$(ECO))
+BASE_BUILD = $(if $(BASE_ECO),build/$(BASE_ECO),build/$(DESIGN_TOP))
 DESIGN_JSON = $(BUILD)/src/design.json
 endif
 SYNTH_DIR = $(BUILD)/synth
@@ -268,7 +271,7 @@ define trim_round
 	  TRIM_ODB=$(TRIM_DIR)/round$(2).odb FILL_CELLS="$(FILL_CELLS)")
 	test -s $(TRIM_DIR)/round$(2).odb
 endef
-else ifneq ($(BASE_ECO),)
+else ifneq ($(RECOVERY),)
 TRIM_ODB = $(RESULTS)/5_route.odb
 include flow/recover.mk
 else
@@ -359,7 +362,7 @@ ECOS = eco1 eco2
 # An ECO keeps the reports and every register's clock arrival of the layout
 # it starts from.
 ECO_CHECKS = check-eco-unchanged check-eco-unchanged-selftest check-eco-arrivals check-eco-arrivals-selftest \
-  $(if $(BASE_ECO),recover-check-selftest)
+  $(if $(RECOVERY),recover-check-selftest)
 
 # Release 1.0 first, then each ECO on it and each variant, each with its own
 # configuration.
@@ -400,7 +403,7 @@ UNCHANGED_PAIRS = $(foreach corner,ss ff,$(BASE_BUILD)/reports/lane_skew_$(corne
 
 check-eco-unchanged: report lane-skew-report
 	$(MAKE) --no-print-directory ECO=$(BASE_ECO) report lane-skew-report
-	python3 tests/compare_reports.py --tolerance 0.5 $(if $(BASE_ECO),--with-worst) $(UNCHANGED_PAIRS)
+	python3 tests/compare_reports.py --tolerance 0.5 $(if $(RECOVERY),--with-worst) $(UNCHANGED_PAIRS)
 
 # must fail once one lane's clock C is 0.6 ps off in a copy of the report
 check-eco-unchanged-selftest: check-eco-unchanged

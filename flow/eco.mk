@@ -1,18 +1,20 @@
 # A functional ECO: the released tree with eco/$(ECO).patch applied, its
 # synthesis, the endpoints whose next state changed, their new fan-in cones,
 # and those cones copied into the released routed database. The release is
-# built first with its own sources and is never rebuilt from the patch.
-RELEASE_BUILD = build/$(DESIGN_TOP)
+# built first with its own sources and is never rebuilt from the patch. An
+# ECO on another functional ECO takes that ECO's layout as the release, and
+# the synthesis of that ECO's tree as the netlist that it compares with.
+RELEASE_BUILD = $(BASE_BUILD)
 RELEASE_RESULTS = $(CURDIR)/$(RELEASE_BUILD)/orfs/results/asap7/$(DESIGN_TOP)/base
 RELEASE_ODB = $(RELEASE_RESULTS)/6_final.odb
 RELEASE_SYNTH = $(RELEASE_BUILD)/synth/$(DESIGN_TOP).v
-SOURCE_PATCHES = eco/$(ECO).patch
+SOURCE_PATCHES = $(if $(BASE_ECO),eco/$(BASE_ECO).patch) eco/$(ECO).patch
 SOURCE_FUNCTION = $(ECO)
 include flow/source.mk
 
 # the release, built from its own tree in a make of its own
 release:
-	$(MAKE) --no-print-directory ECO= THREADS=$(THREADS) final
+	$(MAKE) --no-print-directory ECO=$(BASE_ECO) THREADS=$(THREADS) final
 
 $(RELEASE_ODB) $(RELEASE_SYNTH): release
 

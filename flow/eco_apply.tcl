@@ -275,6 +275,20 @@ proc copies_of {net} {
   return $copies
 }
 
+proc nearest_copy {copies x y} {
+  set best ""
+  set best_distance 0
+  foreach copy $copies {
+    lassign [center [[driver_of $copy] getInst]] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $copy
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 foreach cell $new_cells {
   lassign $cell name master_name connections
   set inst [$block findInst $name]
@@ -290,22 +304,23 @@ foreach cell $new_cells {
       if {$start eq "NULL" || [$start findITerm $start_pin] eq "NULL"} {
         utl::error FLW 983 "no start pin $start_name/$start_pin in the released block"
       }
-      set best ""
-      set best_distance 0
-      foreach copy [copies_of [[$start findITerm $start_pin] getNet]] {
-        lassign [center [[driver_of $copy] getInst]] cx cy
-        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $copy
-          set best_distance $distance
-        }
-      }
+      set best [nearest_copy [copies_of [[$start findITerm $start_pin] getNet]] $x $y]
       $iterm connect $best
       lappend touched $best
     } elseif {[string match "port:*" $net]} {
+      # An input port meets its port buffer before any logic, so the gate
+      # takes the nearest copy behind that buffer.
       set bterm [$block findBTerm [string range $net 5 end]]
-      $iterm connect [$bterm getNet]
-      lappend touched [$bterm getNet]
+      if {$bterm eq "NULL"} {
+        utl::error FLW 985 "no port [string range $net 5 end] in the released block"
+      }
+      set buffered [lrange [copies_of [$bterm getNet]] 1 end]
+      if {[llength $buffered] == 0} {
+        utl::error FLW 986 "port [$bterm getName] has no port buffer"
+      }
+      set best [nearest_copy $buffered $x $y]
+      $iterm connect $best
+      lappend touched $best
     } else {
       utl::error FLW 984 "cannot connect $name/$pin to $net"
     }

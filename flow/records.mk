@@ -26,7 +26,7 @@ endef
 
 .PHONY: records record-excerpts record-picture record-signoff record-eco-picture record-power record-bounds records-selftest
 
-records: record-excerpts record-signoff record-power $(if $(BASE_ECO),record-bounds) \
+records: record-excerpts record-signoff record-power $(if $(RECOVERY),record-bounds) \
   $(if $(ECO),record-eco-picture,record-picture)
 
 # the changed area of an ECO against the layout it starts from
