@@ -16,6 +16,9 @@ THREADS ?= 8
 # SLVT share no higher than that layout's.
 ECO ?=
 RECOVERY_ECOS = eco2
+ECO_START_eco3 = eco1
+# functional ECOs whose bench has the reset checks of tb/rfdac_checks.sv
+RESET_CHECK_ECOS = eco3
 RECOVERY = $(filter $(ECO),$(RECOVERY_ECOS))
 #
 # VARIANT=NAME builds a derivative of the block in build/NAME, with the
@@ -357,12 +360,13 @@ OWN_CHECKS = report clock-report-selftest check-scan check-scan-selftest check-x
   $(if $(filter-out 941,$(CLK_DAC_PERIOD_PS)),check-bench-aim check-bench-aim-selftest) \
   $(if $(filter $(VARIANT),$(LONG_TAIL_VARIANTS)),bench-tail-selftest)
 SIGNOFF_RUN_OUT = build/signoff/$(SIGNOFF_NAME)
-ECOS = eco1 eco2
+ECOS = eco1 eco2 eco3
 
 # An ECO keeps the reports and every register's clock arrival of the layout
 # it starts from.
 ECO_CHECKS = check-eco-unchanged check-eco-unchanged-selftest check-eco-arrivals check-eco-arrivals-selftest \
-  $(if $(RECOVERY),recover-check-selftest)
+  $(if $(RECOVERY),recover-check-selftest) \
+  $(if $(filter $(ECO),$(RESET_CHECK_ECOS)),check-reset-hazards check-reset-hazards-selftest)
 
 # Release 1.0 first, then each ECO on it and each variant, each with its own
 # configuration.

@@ -156,6 +156,72 @@ beat. The faults were in the specification's text.
        a table write, and after rst_cfg_n), which expects the idle code and
        the count
 
+Release 1.6 faults at a clk_dac reset
+-------------------------------------
+
+Four faults at a reset of the clk_dac domain were found in release 1.1 after
+its sign-off. Releases 1.0 to 1.5 have all four, since none of their
+changes touches the reset paths. Release 1.6 mends them. Each test below
+fails on the RTL of release 1.1 and passes on that of release 1.6; the runs
+that show it are in the run record of the release (ECO eco3: four faults at
+a clk_dac reset mended (release 1.6)). The sequences run at the end of
+test=reset_dac, and the two checks of F3 and F4 are bound into the design
+by ``make ECO=eco3 check-reset-hazards``, whose self test runs each sequence
+on the RTL of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A request sampled right behind another waited at clk_cfg for the
+       acknowledge of the one before to fall before it was raised. A clk_dac
+       reset that began and ended in that wait left no trace, and the access
+       was performed after it and answered without cfg_err.
+     - serious
+     - A remote request is raised on the edge that samples it, and its
+       answer is taken once the acknowledge before has been seen low. The
+       clk_dac side stays in reset one edge longer, so that a request raised
+       before rst_dac_n rises is still met.
+     - test=reset_dac (+only=chained): reads and table writes right behind
+       another, rst_dac_n pulses of 0.5 to 10 cycles falling 0.3 to 4 cycles
+       after the sampling edge
+   * - F2
+     - A rst_dac_n pulse shorter than one clk_dac cycle left one discarded
+       clipped sample counted in SATURATE, since the counters left reset one
+       edge before the error adders and the lane registers.
+     - medium
+     - The saturation flag of stage 16 is cleared with the lane's reset,
+       like the code that the lane register drops.
+     - test=reset_dac (+only=short_pulse): half-cycle pulses at five phases
+       on a stream that clips every sample, and a 1.2-cycle control
+   * - F3
+     - The synchronizer's output, which rises as soon as rst_dac_n falls,
+       reached the droop SRAMs' chip enable and address through logic, so
+       both could change inside the macro's setup and hold window, on a path
+       that no timing check covers.
+     - serious
+     - Stage 1 takes the reset only through the registered entry mute, so
+       every SRAM pin changes only after a clk_dac edge.
+     - the SRAM pin check of tb/rfdac_checks.sv on test=reset_dac
+       (+only=sram_pins): no pin of any SRAM changes off a rising edge of
+       its clock
+   * - F4
+     - The reset set the error flag under a high acknowledge, and clk_cfg
+       took the flag into cfg_err and the 32 read-data gates on one edge, so
+       an answer could be torn or a port flip-flop metastable.
+     - serious
+     - The flag holds while the acknowledge is high, and clk_cfg samples it
+       into one register, from which cfg_err and the read-data gate follow.
+     - the answer check of tb/rfdac_checks.sv on test=reset_dac
+       (+only=torn_answer): the error flag, read data and counter snapshot
+       hold while the acknowledge is high
+
 Compact derivative review
 -------------------------
 

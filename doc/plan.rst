@@ -215,11 +215,17 @@ open while their domain is in reset.
 
 The register port crosses to clk_dac with a four-phase handshake: the request
 level and its held address and data are synchronized into clk_dac, the
-acknowledge level with its held error and read data is synchronized back,
-and a new request waits until the acknowledge has fallen. Each side leaves
-reset from its synchronized view of the other. While in reset, and after
-leaving it until it has seen the request low, the clk_dac side answers every
-request with an error and performs none. CTRL.mute, STATUS.muted and
+acknowledge level with its held error and read data is synchronized back.
+A request is raised on the edge that samples it, and its answer is taken
+once the acknowledge of the request before has been seen low. The error and
+read data hold while the acknowledge is high, and clk_cfg takes the error
+into one register, from which cfg_err and the read-data gate follow. Each
+side leaves reset from its synchronized view of the other. While in reset,
+and after leaving it until it has seen the request low, the clk_dac side
+answers every request with an error and performs none; its reset ends one
+edge after the synchronizer's, so that a request raised before rst_dac_n
+rises is still met. The clk_dac reset reaches the SRAM pins only through
+registers. CTRL.mute, STATUS.muted and
 STATUS.dac_ready cross through bit synchronizers.
 
 The clocks are one per port in scan shift, so that the crossings between

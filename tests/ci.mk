@@ -90,7 +90,14 @@ GRADE_STEPS = $(addprefix fast-,check-bench-aim check-bench-aim-selftest bench-t
 $(VARIANT_STEPS) $(PATCHED_TREE_STEPS) $(GRADE_STEPS):
 	$(MAKE) --no-print-directory VARIANT=$(firstword $(subst -, ,$@)) $(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
 
-CI_STEPS = signoff-function signoff-eco-function check-model check-random-start check-random-start-selftest place equiv signoff-early \
+# the reset checks bound into the RTL of a functional ECO, as eco3-check-reset-hazards
+RESET_CHECK_STEPS = $(foreach eco,$(RESET_CHECK_ECOS),$(addprefix $(eco)-,check-reset-hazards check-reset-hazards-selftest))
+
+.PHONY: $(RESET_CHECK_STEPS)
+$(RESET_CHECK_STEPS):
+	$(MAKE) --no-print-directory ECO=$(firstword $(subst -, ,$@)) $(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
+
+CI_STEPS = signoff-function signoff-eco-function $(RESET_CHECK_STEPS) check-model check-random-start check-random-start-selftest place equiv signoff-early \
   check-floorplan check-floorplan-selftest placed-netlist check-scan-placed check-scan-placed-selftest \
   check-xprop-placed check-xprop-placed-selftest $(VARIANT_STEPS) $(PATCHED_TREE_STEPS) $(GRADE_STEPS)
 
@@ -102,6 +109,7 @@ CI_STEPS = signoff-function signoff-eco-function check-model check-random-start 
 # and every other step build/rfdac.
 CI_CHAIN_signoff-function = function
 CI_CHAIN_signoff-eco-function = eco
+$(foreach step,$(RESET_CHECK_STEPS),$(eval CI_CHAIN_$(step) = eco))
 ci_chain = $(or $(CI_CHAIN_$(1)),$(filter $(VARIANTS),$(firstword $(subst -, ,$(1)))),$(DESIGN_TOP))
 chain_steps = $(foreach step,$(CI_STEPS),$(if $(filter $(1),$(call ci_chain,$(step))),$(step)))
 

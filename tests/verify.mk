@@ -212,3 +212,51 @@ check-random-start-selftest:
 	python3 tests/random_start/assertion_verdict.py faults --runs $(FAULT_RUN_DIR)/runs.tsv --rtl $(ENCODER_FILES)
 	python3 tests/xcheck/inject_fault.py --fault assertion_gate --out $(UNGATED_DIR) $(RTL_FILES)
 	$(call random_start_runs,$(UNGATED_DIR),$$(cat $(UNGATED_DIR)/rtl_files.txt),1,--expect-fire states_in_range)
+
+# The testbench with the checks of tb/rfdac_checks.sv bound in: no SRAM pin
+# moves off a rising edge of its clock, and the answer that clk_cfg takes
+# holds while its acknowledge is high. The checks reach inside the design, so
+# they stay out of design.json and run here, on the RTL of the functional
+# ECOs that carry them. Every run of design.json must pass with them silent.
+# The self test runs the four sequences of the reset_dac run on the RTL of
+# the layout that the ECO starts from, and each must catch its fault there.
+RESET_CHECKS = tb/rfdac_checks.sv
+RESET_CHECK_DIR = $(BUILD)/verify/reset_checks
+RESET_SELFTEST_DIR = $(BUILD)/verify/reset_checks_selftest
+RESET_SEQUENCES = chained short_pulse sram_pins torn_answer
+
+# runs of the bench with the checks: folder, runs with their plusargs joined
+# by commas
+define reset_check_runs
+	: > $(1)/runs.tsv
+	for run in $(2); do \
+	  name=$$(printf '%s' "$$run" | sed -e 's/,+cases=.*//' -e 's/^+test=reset_dac,+/+/' -e 's/^+//' -e 's/[^A-Za-z0-9]/_/g'); \
+	  status=0; \
+	  $(call simulate_zero_start,$(BENCH_TOP),$(1)/files.f,$(1),$(1)/$$name.log,$(SIM_LIMIT_S),$$(printf '%s' "$$run" | tr ',' ' ')) \
+	    || status=$$?; \
+	  printf '%s\t%s\t%s\n' $$name $(1)/$$name.log $$status >> $(1)/runs.tsv; \
+	done
+endef
+
+check-reset-hazards: $(ECO_SOURCE)/design.json
+	@$(check_simulator)
+	@test -n "$(filter $(ECO),$(RESET_CHECK_ECOS))" || { echo "give ECO= one of $(RESET_CHECK_ECOS)"; exit 1; }
+	rm -rf $(RESET_CHECK_DIR)
+	mkdir -p $(RESET_CHECK_DIR)
+	python3 tests/reset_checks.py files --tree $(ECO_SOURCE) --extra $(ECO_SOURCE)/$(RESET_CHECKS) > $(RESET_CHECK_DIR)/files.f
+	python3 tests/reset_checks.py runs --tree $(ECO_SOURCE) > $(RESET_CHECK_DIR)/runs.txt
+	$(call reset_check_runs,$(RESET_CHECK_DIR),$$(cat $(RESET_CHECK_DIR)/runs.txt))
+	python3 tests/reset_checks.py pass --runs $(RESET_CHECK_DIR)/runs.tsv --expect-runs $$(wc -l < $(RESET_CHECK_DIR)/runs.txt)
+
+check-reset-hazards-selftest: $(ECO_SOURCE)/design.json
+	@$(check_simulator)
+	@test -n "$(filter $(ECO),$(RESET_CHECK_ECOS))" || { echo "give ECO= one of $(RESET_CHECK_ECOS)"; exit 1; }
+	$(MAKE) --no-print-directory ECO=$(BASE_ECO) eco-source
+	rm -rf $(RESET_SELFTEST_DIR)
+	mkdir -p $(RESET_SELFTEST_DIR)
+	python3 tests/reset_checks.py files --tree $(ECO_SOURCE) --rtl-from $(BASE_BUILD)/src \
+	  --extra $(ECO_SOURCE)/$(RESET_CHECKS) > $(RESET_SELFTEST_DIR)/files.f
+	$(call reset_check_runs,$(RESET_SELFTEST_DIR),$(foreach sequence,$(RESET_SEQUENCES),\
+	  +test=reset_dac,+only=$(sequence),+cases=$(abspath $(ECO_SOURCE))/tests/cases/))
+	python3 tests/reset_checks.py fail --runs $(RESET_SELFTEST_DIR)/runs.tsv
+	! python3 tests/reset_checks.py pass --runs $(RESET_SELFTEST_DIR)/runs.tsv --expect-runs $(words $(RESET_SEQUENCES))
