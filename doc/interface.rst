@@ -7,8 +7,10 @@ switched-capacitor arrays. A register port on clk_cfg writes and reads the
 tables and the status. A 256-bit RX bus passes through on clk_rx. This
 document gives everything that can be seen at the ports. The arithmetic of the
 codes is given in the plan (section Data path arithmetic), which is part of
-this specification. It specifies release 1.1, and section Sample stream says
-where release 1.0 differs.
+this specification. It specifies release 1.6. Releases 1.0 to 1.5 differ in
+four faults at a clk_dac reset, which the Blueberry-RFDAC release notes list
+(section Release 1.6), and section Sample stream says where release 1.0
+differs further.
 
 Ports
 -----
@@ -23,7 +25,7 @@ clk_dac           in     1                 DAC clock, 1.0625 GHz
 rst_dac_n         in     1      async      reset of the clk_dac domain, active low
 s_axis_tdata      in     64     clk_dac    two complex samples {Q1, I1, Q0, I0}
 s_axis_tvalid     in     1      clk_dac    beat valid; low is an underflow
-clk_cfg           in     1                 register port clock, 100 MHz
+clk_cfg           in     1                 register port clock, 100 MHz at most
 rst_cfg_n         in     1      async      reset of the clk_cfg domain, active low
 cfg_req           in     1      clk_cfg    request, held until cfg_ack
 cfg_we            in     1      clk_cfg    1 for a write, held with cfg_req
@@ -70,8 +72,7 @@ code and the previous unary count of its samples follow from the repeated
 codes as for any other beat, so a repeated beat does not in general give a
 repeated lane code.
 
-This document specifies release 1.1. In release 1.0 an underflow beat is
-four zero samples instead, and nothing else differs at the ports.
+In release 1.0 an underflow beat is four zero samples instead.
 
 The beat sampled on rising edge n of clk_dac appears on the lanes after rising
 edge n + 17. The latency is fixed at 17 cycles for every sample, whatever the
@@ -104,7 +105,8 @@ Mute
 The chain is muted while CTRL.mute is 1, which is its reset value. A mute flag
 is attached to each beat as it enters the pipeline, from the synchronized
 CTRL.mute, so that a beat is processed either wholly muted or wholly live. A
-muted beat leaves as the zero code on all four lanes. Beats already in the
+write of CTRL.mute applies to every beat sampled after the edge of its
+cfg_ack. A muted beat leaves as the zero code on all four lanes. Beats already in the
 pipeline when mute is set leave as normal codes, and the zero codes follow.
 While the pipeline holds muted beats only, no table is read and every encoder
 state is held at zero.
@@ -134,10 +136,11 @@ or present the next request. One request is outstanding at a time. cfg_rdata
 is 0 for a write and for an error. cfg_ack, cfg_err and cfg_rdata are 0 in
 every other cycle.
 
-A request to a register of the clk_cfg domain is acknowledged on the second
-rising clk_cfg edge after the edge that samples it. A table access or a
-counter access crosses to clk_dac and takes at most 6 clk_cfg cycles
-plus 12 clk_dac cycles.
+A request to a register of the clk_cfg domain, or to an address outside the
+map, is acknowledged on the second rising clk_cfg edge after the edge that
+samples it. A table access or a counter access crosses to clk_dac and takes
+at most 6 clk_cfg cycles plus 12 clk_dac cycles from the edge that samples
+it, also when it is presented in the cycle after the previous cfg_ack.
 
 Address map
 ~~~~~~~~~~~
@@ -158,7 +161,9 @@ Address           Name        Access  Domain    Content
 ================  ==========  ======  ========  =================================================
 
 STATUS.muted and STATUS.dac_ready reach clk_cfg through bit synchronizers.
-dac_ready is 1 while the clk_dac domain is out of reset.
+A read of STATUS returns both bits as they stood within one clk_dac cycle of
+the edge that samples it. dac_ready is 1 while the clk_dac domain is out of
+reset.
 
 Within the table regions, bits 10:9 of the address select the lane (0 ie,
 1 io, 2 qe, 3 qo). A droop address holds the table word in bits 8:1 and the
@@ -190,34 +195,42 @@ Case                                                        Outcome
 access while STATUS.muted is 1 and the clk_dac domain runs  performed, cfg_err 0
 access while the chain is not muted                         cfg_err, nothing changed
 access while STATUS.dac_ready is 0 at clk_cfg               cfg_err, not forwarded, nothing changed
-rst_dac_n asserted with the access in flight                cfg_err; a write may or may not have landed
+rst_dac_n asserted with the access in flight                cfg_err, or the answer that clk_dac gave before
+                                                            the reset; a write may or may not have landed
 request found raised at clk_dac on leaving reset            cfg_err, never performed
 rst_cfg_n asserted with the access in flight                no cfg_ack; a write may or may not have landed
 clear of CTRL.mute while an access is in flight             access completes, then the chain unmutes
 counter read or clear                                       performed in any mute state, cfg_err 0
 ==========================================================  ==============================================
 
-The tables are never read by the data path while an access can be performed,
-so a table word has one user at a time. Two requests never meet on one
+An access sampled while rst_dac_n is low completes with cfg_err and changes
+nothing. The tables are never read by the data path while an access can be
+performed, so a table word has one user at a time. Two requests never meet on one
 address, since only one is outstanding.
 
 Resets
 ------
 
 Each reset is asynchronous, active low, and synchronized in its own domain.
-A reset of one domain alone leaves the other domain running.
+A pulse of any width, shorter than a clock period too, is a full reset. A
+reset of one domain alone leaves the other domain running.
 
 rst_dac_n alone:
 
-* The lanes show the zero code from the second rising clk_dac edge after
-  rst_dac_n falls until live beats reach the pins again.
+* The lanes show the code due on the first rising clk_dac edge after
+  rst_dac_n falls, and the zero code from the second until live beats reach
+  the pins again.
 * s_axis beats are ignored while the domain is in reset. The encoder states
   and the counters are cleared. The tables keep their contents.
-* STATUS.dac_ready falls. A table or counter access in flight completes with
-  cfg_err. New table and counter accesses complete with cfg_err until
-  STATUS.dac_ready is 1 again, which is at most 3 clk_dac cycles plus 3
-  clk_cfg cycles after rst_dac_n rises.
-* After the reset the chain comes up muted and follows CTRL.mute again.
+* STATUS.dac_ready falls. A table or counter access in flight completes as
+  section Table access outcomes gives. New table and counter accesses
+  complete with cfg_err until STATUS.dac_ready is 1 again, which is at most
+  3 clk_dac cycles plus 3 clk_cfg cycles after rst_dac_n rises. STATUS.muted
+  reads 0 while the clk_dac domain is in reset and for 18 clk_dac cycles
+  after it.
+* Beats sampled up to the second rising clk_dac edge after rst_dac_n rises
+  are ignored. From the third, the chain follows CTRL.mute again, starting as
+  after an unmute.
 
 rst_cfg_n alone:
 
@@ -226,7 +239,7 @@ rst_cfg_n alone:
 * CTRL.mute returns to 1, so the chain mutes as for a write of CTRL.mute.
 * After the reset the port accepts a request once it has seen the clk_dac
   side idle. A request raised in the first cycle after rst_cfg_n rises is
-  held until then and completes normally.
+  taken within 6 clk_cfg cycles and completes normally.
 
 RX pass-through
 ---------------
