@@ -366,7 +366,8 @@ ECOS = eco1 eco2 eco3
 # it starts from.
 ECO_CHECKS = check-eco-unchanged check-eco-unchanged-selftest check-eco-arrivals check-eco-arrivals-selftest \
   $(if $(RECOVERY),recover-check-selftest) \
-  $(if $(filter $(ECO),$(RESET_CHECK_ECOS)),check-reset-hazards check-reset-hazards-selftest)
+  $(if $(filter $(ECO),$(RESET_CHECK_ECOS)),check-reset-hazards check-reset-hazards-selftest check-reset-paths \
+  check-reset-paths-selftest)
 
 # Release 1.0 first, then each ECO on it and each variant, each with its own
 # configuration.

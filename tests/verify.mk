@@ -260,3 +260,18 @@ check-reset-hazards-selftest: $(ECO_SOURCE)/design.json
 	  +test=reset_dac,+only=$(sequence),+cases=$(abspath $(ECO_SOURCE))/tests/cases/))
 	python3 tests/reset_checks.py fail --runs $(RESET_SELFTEST_DIR)/runs.tsv
 	! python3 tests/reset_checks.py pass --runs $(RESET_SELFTEST_DIR)/runs.tsv --expect-runs $(words $(RESET_SEQUENCES))
+
+# The asynchronously asserted resets reach, through gates, only the data
+# inputs of flip-flops in the final netlist: no SRAM pin, clock gate or
+# output port. The self test reads the layout that the ECO starts from, whose
+# clk_dac reset reaches the droop SRAMs' pins, and must fail there.
+RESET_PATHS = python3 tests/reset_paths.py --lef $(CELL_LEFS) $(MACRO_LEFS) --
+
+check-reset-paths: $(FINAL_DIR)/$(DESIGN_TOP).gds
+	$(RESET_PATHS) $(FINAL_DIR)/$(DESIGN_TOP).v
+
+check-reset-paths-selftest: check-reset-paths
+	@test -s $(BASE_BUILD)/final/$(DESIGN_TOP).v || { echo "no final netlist in $(BASE_BUILD)"; exit 1; }
+	status=0; $(RESET_PATHS) $(BASE_BUILD)/final/$(DESIGN_TOP).v > $(BUILD)/reset_paths_selftest.txt || status=$$?; \
+	cat $(BUILD)/reset_paths_selftest.txt; \
+	test $$status -eq 1 && grep -q "^FAIL u_reset_dac.* on fakeram" $(BUILD)/reset_paths_selftest.txt
