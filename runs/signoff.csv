@@ -83,6 +83,27 @@ rfdac_eco2,setup_slack_ns,0.002996
 rfdac_eco2,synth_cells,39215
 rfdac_eco2,timed_endpoints,32132
 rfdac_eco2,wire_length_um,338884
+rfdac_eco3,array_rate_gsps,2.1254
+rfdac_eco3,bench_array_samples_per_cycle,2
+rfdac_eco3,bench_clip_rate,0.1799
+rfdac_eco3,bench_latency_cycles,17
+rfdac_eco3,bench_stream_end_ns,64614.1
+rfdac_eco3,bench_stream_start_ns,62716.1
+rfdac_eco3,cell_area_um2,6590.38
+rfdac_eco3,core_area_um2,28868.9
+rfdac_eco3,die_area_um2,29628.4
+rfdac_eco3,excepted_endpoints,1744
+rfdac_eco3,exceptions,12
+rfdac_eco3,hold_slack_ns,0.002357
+rfdac_eco3,latency_spread_cycles,0
+rfdac_eco3,max_delays_ns,0.941
+rfdac_eco3,multicycles,-1
+rfdac_eco3,period_ns,0.941
+rfdac_eco3,power_mw,88.5716
+rfdac_eco3,setup_slack_ns,0.002996
+rfdac_eco3,synth_cells,39829
+rfdac_eco3,timed_endpoints,32132
+rfdac_eco3,wire_length_um,340411
 rfdac_fast,array_rate_gsps,2.40096
 rfdac_fast,bench_array_samples_per_cycle,2
 rfdac_fast,bench_clip_rate,0.1802
