@@ -42,7 +42,7 @@ def files(args):
             path = Path(args.rtl_from).resolve() / path.relative_to(tree)
         names.append(path)
     names += [located(name) for name in design["bench"]["files"]]
-    names += [Path(name) for name in args.extra]
+    names += [Path(name).resolve() for name in args.extra]
     missing = [str(name) for name in names if not name.is_file()]
     if missing:
         sys.exit(f"FAIL missing files: {' '.join(missing)}")
