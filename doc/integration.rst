@@ -12,9 +12,12 @@ not repeated here.
 Releases
 --------
 
-Releases 1.0, 1.1, 1.3 (the compact derivative, section Compact
-derivative) and 1.4 (the speed grade, section Speed grade) pass sign-off
-under the release bars, and their views are the signed-off ones. Release
+Release 1.6 is the standard block to integrate. Releases 1.0, 1.1, 1.3
+(the compact derivative, section Compact derivative), 1.4 (the speed grade,
+section Speed grade) and 1.6 pass sign-off under the release bars, and
+their views are the signed-off ones. Releases 1.0 to 1.5 keep four faults
+at a clk_dac reset that release 1.6 mends (Blueberry-RFDAC release notes,
+section Release 1.6). Release
 1.2 meets every target of the specification, but its release run fails on
 the power goal that the release set itself (86.9 mW, measured 88.13 mW),
 so its views are checked but not signed off. The speed grade's function is
@@ -22,6 +25,40 @@ judged at 0.833 ns by release 1.1's bench with the grade's own patch,
 which changes only how the bench aims its events and how long the model's
 tail is; the patch changes no RTL, constraint or layout (final DEF md5
 26ff87d0 before and after).
+
+Release 1.6 is a functional ECO on the layout of release 1.1. At the ports
+it changes only what happens around a clk_dac reset (the Blueberry-RFDAC
+interface, sections Table access outcomes and Resets). The ECO replaced the
+fan-in cones of 145 endpoints in the register port, the table handshake,
+stage 1, the droop SRAMs' pins and the saturation flags, and kept every
+other cell in its place and size, so pins, outline, layers, supply, clock
+trees, lane outputs and scan chains are those of release 1.1. Its views
+compare with those of release 1.1 as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.6 against release 1.1
+   * - ``rfdac.lef``
+     - the same, byte for byte
+   * - ``rfdac.gds``, ``rfdac.v``
+     - 373 cells added and 261 removed, by the input and register-port pins
+       on the south edge, the droop SRAMs' pin edges and the cell-error
+       SRAMs
+   * - ``rfdac_slow.spef``, ``rfdac_fast.spef``
+     - rewritten from the ECO layout, with 189 nets new and 77 gone
+   * - ``rfdac_slow.lib``, ``rfdac_fast.lib``
+     - rewritten from the ECO layout. The view check holds every port of
+       each view within 2 ps of flat timing on its own layout
+   * - plain SDC per mode and corner
+     - port delays resolved on the ECO layout. They follow the mean clock
+       arrival at the port registers and moved by 1.2 ps at most at SS and
+       1.0 ps at FF (the lane clocks' minimum output delays and
+       s_axis_tdata), and by 0.8 ps at most in scan_shift
+   * - ``lane_skew_ss.txt``, ``lane_skew_ff.txt``
+     - every figure within 0.3 ps at SS and 0.1 ps at FF
 
 Release 1.2 is a power recovery on the layout of release 1.1: cells with
 slack to spare took a higher threshold voltage or a smaller drive in the
@@ -263,7 +300,8 @@ fast4 and fast3), against 88.13 mW and 1.19% for the standard block.
 Views
 -----
 
-``make ECO=eco1 views`` writes the hand-off views of release 1.1 to
+``make ECO=eco3 views`` writes the hand-off views of release 1.6 to
+``build/eco3/views/``, ``make ECO=eco1 views`` those of release 1.1 to
 ``build/eco1/views/``, and ``make views`` those of release 1.0 to
 ``build/rfdac/views/``. The timing views and the parasitics come from one
 session per corner, and the timing views describe mode func.

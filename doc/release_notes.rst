@@ -6,7 +6,7 @@ with the runs that made them, and what stays open. Runs are named as in the
 table of runs (Runs), which gives each run's build, stage and outcome. The
 README (Blueberry-RFDAC, sections Which releases are signed off and Targets
 and results) says which releases are signed off and sets the
-specification's targets against the results of release 1.1, the standard
+specification's targets against the results of release 1.6, the standard
 block that is handed off. Each section holds its release's targets table,
 the specification's targets against that release's results with the run
 of each figure, and ends with a table of where the release's build,
@@ -20,6 +20,199 @@ slack from the flow's placement report. Utilization counts cells
 (synthesized at the floorplan, sign-off's cell area routed) and the
 macros. The SRAMs and register files have only a typical timing view, so
 every figure through them is an estimate.
+
+Release 1.6: four faults at a clk_dac reset mended
+--------------------------------------------------
+
+Release 1.6 is release 1.1 with four faults at a reset of the clk_dac
+domain mended. Its ports, function at the ports outside a clk_dac reset,
+latency, clocks, modes and targets are those of release 1.1, and so are its
+pins, outline, clock trees, lane outputs and scan chains.
+
+=====  =====================================================================
+Fault  In releases 1.0 to 1.5
+=====  =====================================================================
+F1     A table or counter access sampled right behind another, after a
+       clk_dac reset that began and ended before it was raised, is
+       performed and answered without cfg_err.
+F2     A rst_dac_n pulse shorter than one clk_dac cycle leaves one
+       discarded clipped sample counted in SATURATE.
+F3     The fall of rst_dac_n moves the droop SRAMs' chip enable and address
+       at any moment of the clk_dac cycle, inside the macros' setup and
+       hold window too, which may disturb a stored droop word.
+F4     A clk_dac reset changes the error flag under a high acknowledge, so
+       an answer can reach cfg_ack torn (cfg_err 0 with read bits 0, or
+       cfg_err 1 with data) or a port flip-flop metastable.
+=====  =====================================================================
+
+Releases 1.0 to 1.5 keep all four. Only the standard block was mended and
+signed off again; the power recovery (1.2), the compact derivative (1.3),
+the speed grade (1.4) and the register-file derivative (1.5) carry the
+function of release 1.1 and were not laid out again. The design review
+(section Release 1.6 faults at a clk_dac reset) gives each fault with its
+mend and its test, and the interface specifies release 1.6.
+
+The mend is a functional ECO on the routed database of release 1.1, as
+release 1.1 was on release 1.0: ``eco/eco3.patch``, applied after
+``eco/eco1.patch``, changes the RTL and adds the tests, and ``make ECO=eco3
+eco`` copies the new fan-in cones of the 145 changed endpoints into release
+1.1's database, removes the 261 cells that then drive nothing and routes the
+touched nets again. The run record (ECO eco3: four faults at a clk_dac reset
+mended (release 1.6)) gives the cones, the stage, what failed on the way
+and what the tests leave unchecked.
+
+.. figure:: ../runs/eco3-area.png
+   :alt: cells that the ECO of release 1.6 added and removed
+   :width: 400
+
+   The cells that the ECO of release 1.6 added and removed.
+
+Release 1.6 is commit 5adf313. Run clean12, ``make ECO=eco3 signoff-layout``
+on a clean checkout of that commit, rebuilt releases 1.0 and 1.1 and the
+ECO and gave SIGNOFF PASS with 30 checks, and every own check passed but
+the listed comparison of clock arrivals with release 1.1
+(``own:rfdac_eco3:check-eco-arrivals`` in ``tb/pending``). ``signoff run
+signoff/rfdac_eco3.toml --release`` (run release-1.6) gave SIGNOFF PASS with the release bars, 30 checks passed and nothing left out.
+``make ECO=eco3 views`` wrote the views of release 1.6 into
+``build/eco3/views/`` from the same layout (final DEF md5 2d563903), and
+its check against the sign-off figures of run eco3 and the check's self
+test passed. The integration notes (section Releases) compare them with
+release 1.1's.
+
+The ECO's figures, of run clean12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Source
+   * - cells added, removed, resized, moved
+     - 400, 446, 0, 0 at most (set from the change's cones)
+     - 373, 261, 0, 0
+     - sign-off frozen and goals
+   * - nets routed again
+     - 1,591 at most
+     - 1,047
+     - sign-off frozen and goals
+   * - lane and clock figures against release 1.1
+     - 0.5 ps
+     - within 0.4 ps at SS and 0.2 ps at FF
+     - own comparison
+   * - clock arrival of each register against release 1.1
+     - 0.5 ps
+     - 1,325 of 7,075 pins beyond it at SS, 0.70 ps at most; none at FF;
+       a listed miss
+     - own comparison
+   * - the resets' reach through gates
+     - flip-flop data inputs only
+     - 183 clk_dac and 39 clk_cfg flip-flops, no SRAM pin
+     - own trace of the final netlist
+
+Targets and results of release 1.6, each figure of run clean12, from
+sign-off or from the project's reports of its layout; the placement is
+release 1.0's, which the ECOs keep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Target
+     - Limit
+     - Release 1.6
+   * - setup, func, SS, TT, FF
+     - no negative slack at 0.941 ns
+     - +3.6, +3.0, +3.0 ps
+   * - setup, scan_shift, SS / FF
+     - no negative slack
+     - +257.2 / +614.3 ps
+   * - hold, func, SS, TT, FF
+     - no negative slack
+     - +2.4, +7.5, +8.2 ps
+   * - hold, scan_shift, SS / FF
+     - no negative slack
+     - +25.6 / +8.2 ps
+   * - placed design at SS
+     - WNS no worse than -47 ps (5% of the period), with scan and clock
+       gates, ideal clocks
+     - +3.6 ps (release 1.0's placement, run full6)
+   * - throughput per array
+     - 2.125 GS/s
+     - 2.1254 GS/s
+   * - latency to the pins
+     - 20 cycles at most from the input register, fixed
+     - 17 cycles, spread 0
+   * - clk_dac insertion / skew
+     - 350 / 80 ps
+     - 217.1 / 29.6 ps at SS, 132.5 / 21.0 ps at FF
+   * - clk_rx insertion
+     - 350 ps
+     - 147.0 ps at SS, 98.4 ps at FF
+   * - lane data offset
+     - 35 ps from the lane clock's half-period point
+     - -15.9 to -4.9 ps at SS, -11.2 to -1.3 ps at FF
+   * - lane window margin
+     - no negative margin, with uncertainty and derates
+     - +2.9 ps at SS, +3.2 ps at FF (worst bit)
+   * - lane-to-lane spread
+     - 120 ps
+     - 3.8 ps at SS and at FF
+   * - forwarded clock duty cycle
+     - stated
+     - 49.5 to 49.6% at SS, 49.2 to 49.3% at FF
+   * - SLVT share
+     - 32% of instances at most
+     - 9.9% of instances, 19.2% of logic cells
+   * - static IR drop, VDD / VSS
+     - 2% per rail
+     - 1.19% (8.35 mV) / 1.13%
+   * - outline
+     - 1.6:1, 29,630 um2 at most
+     - 217.728 by 136.080 um, 29,628 um2
+   * - utilization
+     - 50% at the floorplan
+     - 50.4% at the floorplan, 54.5% routed
+   * - DRC, LVS, routing
+     - no marker beyond a stock block's
+     - 0 judged DRC markers in the 62 windows drawn of 308, LVS clean, 0
+       router violations
+   * - size
+     - about 50,000 placed instances
+     - 45,934 logic cells and 3,438 taps
+   * - coverage, mutants
+     - 90% of lines and branches; 26 of 30, 14 of 20
+     - 100% of lines, 98.8% of branches; 29 of 30 and 18 of 20 caught
+   * - power, workload at TT
+     - reported
+     - 88.57 mW, 56.9 mW of it the SRAMs'
+   * - leakage of the logic at SS
+     - reported
+     - 0.656 mW
+
+Scan_shift setup is 13.1 ps lower at SS and 6.2 ps lower at FF than in
+release 1.1 (+270.3 / +620.5 ps); every other slack is within 0.1 ps of
+release 1.1's.
+
+=======================  =====================================================
+Release 1.6              Where
+=======================  =====================================================
+build                    ``make ECO=eco3 final`` into ``build/eco3``, after
+                         release 1.0 into ``build/rfdac`` and release 1.1 into
+                         ``build/eco1``
+views                    ``make ECO=eco3 views`` into ``build/eco3/views/``
+sign-off configuration   ``signoff/rfdac_eco3.toml``
+patch                    ``eco/eco3.patch``, after ``eco/eco1.patch``
+own checks               ``make ECO=eco3 check-reset-hazards``,
+                         ``check-reset-paths`` and their self tests
+excerpts                 ``runs/signoff-clean12.txt`` (run clean12),
+                         ``runs/paths-clean12.txt``,
+                         ``runs/lane-skew-clean12.txt``,
+                         ``runs/power-clean12.txt``,
+                         ``runs/signoff-release-1.6.txt`` (run release-1.6)
+run record               ``runs/2026-12-23-eco3.rst``
+pictures                 ``runs/layout-eco3.png``, ``runs/eco3-area.png``
+=======================  =====================================================
 
 Release 1.5: the register-file derivative
 -----------------------------------------

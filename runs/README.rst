@@ -696,6 +696,76 @@ last column gives the paths and the diagnosis.
        1ae5e81a); the figures of the README's targets table and of the
        release notes' section Release 1.1, and the layout picture
        ``layout-eco1.png``
+   * - eco3-2
+     - ECO eco3 on the layout of release 1.1, commit 4c99104 working tree
+     - GDS
+     - +3.0 ps (sign-off)
+     - 0
+     - +2.4 ps (sign-off)
+     - 0
+     - pass
+     - 6,590 um2
+     - sign-off: electrical fails port_buffers, since the new gates read
+       cfg_addr, cfg_we and cfg_req at the ports; the stage now takes the
+       copy behind each port buffer (2026-12-23-eco3)
+   * - eco3-3
+     - eco3 with the port buffers, commit 4c99104 working tree, the bench
+       before its reset sequences
+     - GDS
+     - +3.0 ps (sign-off)
+     - 0
+     - +2.4 ps (sign-off)
+     - 0
+     - pass
+     - 6,590.4 um2
+     - ``make ECO=eco3 signoff-layout``: 29 checks pass and record has no
+       row yet; every own check passes but the clock arrivals against
+       release 1.1 (1,325 pins beyond 0.5 ps at SS, 0.70 ps at most), a
+       listed miss; final DEF 2d563903
+   * - eco3
+     - the same layout with the final bench, commit 2d5ad13
+     - GDS
+     - +3.0 ps (sign-off)
+     - 0
+     - +2.4 ps (sign-off)
+     - 0
+     - pass
+     - 6,590.4 um2
+     - ``signoff run signoff/rfdac_eco3.toml --record``: SIGNOFF PASS, 29
+       checks, figures in ``signoff.csv``; ``make ECO=eco3
+       check-reset-hazards`` passes all 12 runs with the checks bound, and
+       its self test catches each of the four faults on release 1.1's RTL
+   * - release-1.6
+     - the layout of run eco3, commit 5adf313
+     - GDS
+     - +3.0 ps (sign-off)
+     - 0
+     - +2.4 ps (sign-off)
+     - 0
+     - pass
+     - 6,590.4 um2
+     - ``signoff run signoff/rfdac_eco3.toml --release``: SIGNOFF PASS
+       with the release bars, 30 checks, record within its bounds
+       (``signoff-release-1.6.txt``)
+   * - clean12
+     - clean clone of commit 5adf313, releases 1.0, 1.1 and 1.6
+     - GDS
+     - +3.0 ps (sign-off, release 1.6)
+     - 0
+     - +2.4 ps (sign-off, release 1.6)
+     - 0
+     - pass
+     - 6,590.4 um2
+     - ``make ECO=eco3 signoff-layout`` in 45 min, with the release run
+       and two views runs beside it for its first 25 min: it built releases 1.0 and 1.1 and the ECO, SIGNOFF
+       PASS for eco3 (30 checks, record within its bounds), every own check
+       passed but the listed clock arrivals against release 1.1 (1,325 pins
+       beyond 0.5 ps at SS, 0.70 ps at most), the reset checks passed with
+       their self tests; final DEFs equal runs eco3's and full14's
+       (2d563903, 1ae5e81a, 89b52d44); the figures of the README's targets
+       table and of the release notes' section Release 1.6. ``make ECO=eco1
+       power-report`` afterwards gave release 1.1's power report for the
+       excerpt
 
 The excerpts of release 1.5, the register-file derivative, are
 ``signoff-regfile.txt``, ``paths-regfile.txt``, ``lane-skew-regfile.txt``,
@@ -736,6 +806,14 @@ records RECORD_NAME=eco1`` on the layout of full8, and
 RECORD_NAME=clean11``, and the layout picture ``layout-eco1.png``, which
 ``make ECO=eco1 final`` drew of that layout.
 
+Run clean12 adds ``signoff-clean12.txt``, ``paths-clean12.txt``,
+``lane-skew-clean12.txt`` and ``power-clean12.txt`` (the power reports of
+releases 1.1 and 1.6), from ``make ECO=eco3 record-excerpts record-signoff
+record-power RECORD_NAME=clean12``, the picture of the ECO's area
+``eco3-area.png`` (``make ECO=eco3 record-eco-picture RECORD_NAME=eco3``)
+and the layout picture ``layout-eco3.png``, which ``make ECO=eco3 final``
+drew of that layout. ``signoff-release-1.6.txt`` is the release run's.
+
 Sign-off report excerpts: ``signoff-2026-12-21-full2.txt`` (route-3),
 ``signoff-2026-12-21-full3.txt`` (route-4), ``signoff-2026-12-21-full4.txt``
 (route-5) and ``signoff-2026-12-21-full6.txt`` (full6). ``signoff.csv`` holds
@@ -759,6 +837,17 @@ that no legal input can observe, so no test was added for them:
   (``rtl/cfg_port.v``). The register then follows cfg_wdata in every cycle,
   but the protocol holds cfg_wdata with cfg_req until cfg_ack, and the
   clk_dac side takes the data only after it has seen the request.
+
+In release 1.6's draw a third mutant survives the bench: the high
+acknowledge taken as low in the condition that sets the error flag in reset
+(``u_dac_access.table_acknowledge`` stuck at 0 in ``rtl/table_access.v`` of
+the patched tree). It sets the flag under a high acknowledge again, as
+release 1.1 did. The interface allows both outcomes at the ports (cfg_err,
+or the answer that clk_dac gave before the reset), so no bench run can tell
+them apart. The answer check of ``tb/rfdac_checks.sv`` fired 22 times on it
+in one run of the torn_answer sequence, with the mutant put into a copy of
+the RTL by hand; ``make ECO=eco3 check-reset-hazards`` does not run
+mutants.
 
 The encoder's assertions (``rtl/encoder_node.v``, ``rtl/encoder.v``) check
 only after the reset has acted. A node at level n starts n + 1 edges after it
