@@ -67,17 +67,19 @@ and what the tests leave unchecked.
 
    The cells that the ECO of release 1.6 added and removed.
 
-Release 1.6 is commit 5adf313. Run clean12, ``make ECO=eco3 signoff-layout``
-on a clean checkout of that commit, rebuilt releases 1.0 and 1.1 and the
-ECO and gave SIGNOFF PASS with 30 checks, and every own check passed but
-the listed comparison of clock arrivals with release 1.1
-(``own:rfdac_eco3:check-eco-arrivals`` in ``tb/pending``). ``signoff run
-signoff/rfdac_eco3.toml --release`` (run release-1.6) gave SIGNOFF PASS with the release bars, 30 checks passed and nothing left out.
+Release 1.6 is commit 5adf313; the commits after it change only documents,
+run records and the way the reset checks pass file paths. Run clean12,
+``make ECO=eco3 signoff-layout`` on a clean checkout of that commit, rebuilt
+releases 1.0 and 1.1 and the ECO and gave SIGNOFF PASS with 30 checks, and
+every own check passed but the listed comparison of clock arrivals with
+release 1.1 (``own:rfdac_eco3:check-eco-arrivals`` in ``tb/pending``).
+``signoff run signoff/rfdac_eco3.toml --release`` (run release-1.6) gave
+SIGNOFF PASS with the release bars, 30 checks passed and nothing left out.
 ``make ECO=eco3 views`` wrote the views of release 1.6 into
-``build/eco3/views/`` from the same layout (final DEF md5 2d563903), and
-its check against the sign-off figures of run eco3 and the check's self
-test passed. The integration notes (section Releases) compare them with
-release 1.1's.
+``build/eco3/views/`` from the same layout (final DEF md5 2d563903), and its
+check against the sign-off figures of run eco3 and the check's self test
+passed. The integration notes (section Releases) compare them with release
+1.1's.
 
 The ECO's figures, of run clean12:
 

@@ -157,9 +157,9 @@ The bench's reset_dac run ends with four sequences, and
 ``tb/rfdac_checks.sv`` binds two checks into the design. The checks reach
 inside the design, which the sign-off bench may not, so ``make ECO=eco3
 check-reset-hazards`` compiles them beside the bench and runs all twelve
-runs of design.json in the simulator, every register starting at 0. In run
-eco3 all twelve passed with both checks silent. Its self test runs each
-sequence on release 1.1's RTL, and each caught its fault:
+runs of design.json in the simulator, every register starting at 0. In runs
+eco3 and clean12 all twelve passed with both checks silent. Its self test
+runs each sequence on release 1.1's RTL, and each caught its fault:
 
 =============  ===================================================================================
 Sequence       First failing line on release 1.1

@@ -766,6 +766,21 @@ last column gives the paths and the diagnosis.
        table and of the release notes' section Release 1.6. ``make ECO=eco1
        power-report`` afterwards gave release 1.1's power report for the
        excerpt
+   * - ci12
+     - clean clone of commit 9c8562b, ``.ci/run`` with an empty HOME, alone
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - all 37 steps passed in 1,196 s (``make ci`` 1,187 s), the chains of
+       the speed grade (627 s), the register-file derivative (601 s) and
+       the ECOs (581 s) the longest, then rfdac (385 s), compact (290 s)
+       and function (210 s); the ECOs' function checks, now of eco1 and
+       eco3 in turn, took 551 s against 221 s for eco1 alone in ci10, and
+       the two reset checks of release 1.6 15 s each
 
 The excerpts of release 1.5, the register-file derivative, are
 ``signoff-regfile.txt``, ``paths-regfile.txt``, ``lane-skew-regfile.txt``,
