@@ -588,7 +588,8 @@ given in the Blueberry-RFDAC interface, section Resets.
      - May be asserted alone, and the clk_cfg domain keeps running. The
        lanes show the zero code from the second rising clk_dac edge after
        the fall. clk_dac must run so that a table or counter access in
-       flight is answered with cfg_err.
+       flight is answered (the Blueberry-RFDAC interface, section Table
+       access outcomes).
    * - rst_cfg_n
      - clk_cfg
      - May be asserted alone, and the clk_dac domain keeps running. CTRL.mute
