@@ -14,12 +14,23 @@ THREADS ?= 8
 # ECO=NAME in RECOVERY_ECOS is the power recovery on the layout of the
 # functional ECO BASE_ECO, with that ECO's function and sources, and an
 # SLVT share no higher than that layout's.
+# A functional ECO can also start from the routed database of another
+# release that has the function of its start: ON=NAME names a power
+# recovery (build/NAME-ECO), and VARIANT=NAME a derivative (build/NAME-ECO),
+# whose settings, own patch and sign-off limits the ECO then keeps.
 ECO ?=
+ON ?=
 RECOVERY_ECOS = eco2
 ECO_START_eco3 = eco1
+# the functional ECO whose function and tree a power recovery keeps
+RECOVERY_FUNCTION = eco1
 # functional ECOs whose bench has the reset checks of tb/rfdac_checks.sv
 RESET_CHECK_ECOS = eco3
 RECOVERY = $(filter $(ECO),$(RECOVERY_ECOS))
+# the mend of the clk_dac reset faults, which every release handed off has,
+# and the power recovery that it is also made on (make signoff)
+MEND_ECO = eco3
+MEND_ON = eco2
 #
 # VARIANT=NAME builds a derivative of the block in build/NAME, with the
 # floorplan settings of that name in flow/variant.tcl and the function of
@@ -41,25 +52,69 @@ export CLK_DAC_PERIOD_PS := $(shell echo 'source flow/variant.tcl; puts $$::clk_
 ifeq ($(CLK_DAC_PERIOD_PS),)
 $(error flow/variant.tcl gives no clk_dac period for variant '$(VARIANT)')
 endif
-ifneq ($(VARIANT),)
-ifneq ($(ECO),)
-$(error VARIANT and ECO cannot be given together)
+ifneq ($(ON),)
+ifeq ($(filter $(ON),$(RECOVERY_ECOS)),)
+$(error ON names a power recovery, one of $(RECOVERY_ECOS); a derivative is given as VARIANT)
 endif
+ifneq ($(VARIANT),)
+$(error ON and VARIANT cannot be given together)
+endif
+ifeq ($(ECO),)
+$(error ON names the start of a functional ECO, give ECO too)
+endif
+endif
+ifneq ($(filter $(ECO),$(RECOVERY_ECOS)),)
+ifneq ($(ON)$(VARIANT),)
+$(error the power recovery $(ECO) takes neither ON nor VARIANT)
+endif
+else ifneq ($(ECO),)
+ifneq ($(VARIANT),)
+ifneq ($(ECO_START_$(ECO)),$(VARIANT_FUNCTION))
+$(error ECO $(ECO) does not start from the function of the variants, $(VARIANT_FUNCTION))
+endif
+endif
+ifneq ($(ON),)
+ifneq ($(ECO_START_$(ECO)),$(RECOVERY_FUNCTION))
+$(error ECO $(ECO) does not start from the function of the power recovery, $(RECOVERY_FUNCTION))
+endif
+endif
+endif
+# BASE_ARGS makes the layout that an ECO starts from, and BASE_FUNCTION_ARGS
+# the tree and synthesis of that layout's function.
+ifneq ($(VARIANT),)
+ifeq ($(ECO),)
 BUILD = build/$(VARIANT)
 DESIGN_JSON = $(BUILD)/src/design.json
+else
+BUILD = build/$(VARIANT)-$(ECO)
+BASE_ECO =
+BASE_BUILD = build/$(VARIANT)
+BASE_ARGS = ECO= ON= VARIANT=$(VARIANT)
+BASE_FUNCTION_ARGS = $(BASE_ARGS)
+BASE_FUNCTION_BUILD = $(BASE_BUILD)
+BASE_PATCHES = eco/$(VARIANT_FUNCTION).patch
+DESIGN_JSON = $(BUILD)/src/design.json
+endif
 else ifeq ($(ECO),)
 BUILD ?= build/$(DESIGN_TOP)
 DESIGN_JSON = design.json
 else ifneq ($(filter $(ECO),$(RECOVERY_ECOS)),)
 BUILD = build/$(ECO)
-BASE_ECO = eco1
+BASE_ECO = $(RECOVERY_FUNCTION)
 BASE_BUILD = build/$(BASE_ECO)
+BASE_ARGS = ECO=$(BASE_ECO) ON= VARIANT=
 DESIGN_JSON = $(BASE_BUILD)/src/design.json
 SLVT_LIMIT = 19.2
 else
-BUILD = build/$(ECO)
-BASE_ECO = $(ECO_START_$(ECO))
+BASE_ECO = $(or $(ON),$(ECO_START_$(ECO)))
+BUILD = build/$(if $(ON),$(ON)-)$(ECO)
 BASE_BUILD = $(if $(BASE_ECO),build/$(BASE_ECO),build/$(DESIGN_TOP))
+BASE_ARGS = ECO=$(BASE_ECO) ON= VARIANT=
+# a power recovery has the function and tree of the ECO that it starts from
+BASE_FUNCTION = $(if $(ON),$(RECOVERY_FUNCTION),$(BASE_ECO))
+BASE_FUNCTION_ARGS = ECO=$(BASE_FUNCTION) ON= VARIANT=
+BASE_FUNCTION_BUILD = $(if $(BASE_FUNCTION),build/$(BASE_FUNCTION),build/$(DESIGN_TOP))
+BASE_PATCHES = $(if $(BASE_FUNCTION),eco/$(BASE_FUNCTION).patch)
 DESIGN_JSON = $(BUILD)/src/design.json
 endif
 SYNTH_DIR = $(BUILD)/synth
@@ -152,12 +207,13 @@ export RFDAC_SDC = $(abspath $(SDC_FILE))
 ifeq ($(ECO),)
 export SCAN_CHAIN_FILE = $(CURDIR)/$(BUILD)/scan_chains.tsv
 else
-export SCAN_CHAIN_FILE = $(CURDIR)/build/$(DESIGN_TOP)/scan_chains.tsv
+export SCAN_CHAIN_FILE = $(CURDIR)/build/$(or $(VARIANT),$(DESIGN_TOP))/scan_chains.tsv
 endif
 
 ifeq ($(ECO),)
 ifneq ($(VARIANT),)
 SOURCE_PATCHES = eco/$(VARIANT_FUNCTION).patch $(VARIANT_PATCHES_$(VARIANT))
+FUNCTION_PATCHES = eco/$(VARIANT_FUNCTION).patch
 SOURCE_FUNCTION = $(VARIANT_FUNCTION)
 SOURCE_PERIOD = $(filter-out 941,$(CLK_DAC_PERIOD_PS))
 include flow/source.mk
@@ -369,17 +425,19 @@ ECO_CHECKS = check-eco-unchanged check-eco-unchanged-selftest check-eco-arrivals
   $(if $(filter $(ECO),$(RESET_CHECK_ECOS)),check-reset-hazards check-reset-hazards-selftest check-reset-paths \
   check-reset-paths-selftest)
 
-# Release 1.0 first, then each ECO on it and each variant, each with its own
-# configuration.
-.PHONY: signoff signoff-layout
+# The releases handed off, each with its own configuration: the mend of the
+# clk_dac reset faults, ECO MEND_ECO, on the routed database of each release
+# with the function of release 1.1, that is release 1.1 itself, the power
+# recovery MEND_ON and each variant. Each first builds the layout that it
+# starts from; the earlier releases are signed off at their own commits.
+HANDED_OFF = ECO=$(MEND_ECO),ON=,VARIANT= ECO=$(MEND_ECO),ON=$(MEND_ON),VARIANT= \
+  $(foreach variant,$(VARIANTS),ECO=$(MEND_ECO),ON=,VARIANT=$(variant))
+
+.PHONY: signoff signoff-layout own-checks
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory ECO= signoff-layout || status=1; \
-	for eco in $(ECOS); do \
-	  $(MAKE) --no-print-directory ECO=$$eco signoff-layout || status=1; \
-	done; \
-	for variant in $(VARIANTS); do \
-	  $(MAKE) --no-print-directory VARIANT=$$variant signoff-layout || status=1; \
+	for release in $(HANDED_OFF); do \
+	  $(MAKE) --no-print-directory $$(echo $$release | tr , ' ') signoff-layout || status=1; \
 	done; \
 	exit $$status
 
@@ -389,6 +447,12 @@ signoff-layout: final
 	mkdir -p $(dir $(SIGNOFF_RUN_OUT))
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_RUN_OUT) -j $(THREADS) 2>&1 | tee $(SIGNOFF_RUN_OUT).log || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# the own checks alone, as after a sign-off run of one's own
+own-checks: final
+	status=0; \
 	for check in $(OWN_CHECKS) $(if $(ECO),$(ECO_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$check && continue; \
 	  if grep -q "^own:$(SIGNOFF_NAME):$$check[[:space:]]" tb/pending; then \
@@ -407,7 +471,7 @@ UNCHANGED_PAIRS = $(foreach corner,ss ff,$(BASE_BUILD)/reports/lane_skew_$(corne
   $(foreach corner,slow fast,$(BASE_BUILD)/final/reports/func_$(corner).rpt $(REPORT_DIR)/func_$(corner).rpt)
 
 check-eco-unchanged: report lane-skew-report
-	$(MAKE) --no-print-directory ECO=$(BASE_ECO) report lane-skew-report
+	$(MAKE) --no-print-directory $(BASE_ARGS) report lane-skew-report
 	python3 tests/compare_reports.py --tolerance 0.5 $(if $(RECOVERY),--with-worst) $(UNCHANGED_PAIRS)
 
 # must fail once one lane's clock C is 0.6 ps off in a copy of the report

@@ -7,14 +7,20 @@
 RELEASE_BUILD = $(BASE_BUILD)
 RELEASE_RESULTS = $(CURDIR)/$(RELEASE_BUILD)/orfs/results/asap7/$(DESIGN_TOP)/base
 RELEASE_ODB = $(RELEASE_RESULTS)/6_final.odb
-RELEASE_SYNTH = $(RELEASE_BUILD)/synth/$(DESIGN_TOP).v
-SOURCE_PATCHES = $(if $(BASE_ECO),eco/$(BASE_ECO).patch) eco/$(ECO).patch
+RELEASE_SYNTH = $(BASE_FUNCTION_BUILD)/synth/$(DESIGN_TOP).v
+# On a derivative, its own patch comes after the ECO's, and the tree's bench
+# runs at the derivative's period.
+FUNCTION_PATCHES = $(BASE_PATCHES) eco/$(ECO).patch
+SOURCE_PATCHES = $(FUNCTION_PATCHES) $(VARIANT_PATCHES_$(VARIANT))
 SOURCE_FUNCTION = $(ECO)
+SOURCE_PERIOD = $(filter-out 941,$(CLK_DAC_PERIOD_PS))
 include flow/source.mk
 
-# the release, built from its own tree in a make of its own
+# the release, built from its own tree in a make of its own, and the
+# synthesis of its function where that is another build's
 release:
-	$(MAKE) --no-print-directory ECO=$(BASE_ECO) THREADS=$(THREADS) final
+	$(MAKE) --no-print-directory $(BASE_ARGS) THREADS=$(THREADS) final
+	$(if $(filter-out $(BASE_BUILD),$(BASE_FUNCTION_BUILD)),$(MAKE) --no-print-directory $(BASE_FUNCTION_ARGS) THREADS=$(THREADS) synth)
 
 $(RELEASE_ODB) $(RELEASE_SYNTH): release
 
@@ -31,9 +37,24 @@ $(CHANGE_POINTS): $(STAMPS)/points.sha
 # the new fan-in cones of those points, from the new synthesis
 ECO_CONES = $(BUILD)/cones.tsv
 
-$(ECO_CONES): $(CHANGE_POINTS) flow/eco_cones.py
+$(STAMPS)/cones.sha: FORCE $(CHANGE_POINTS)
+	$(call input_hash,$(CHANGE_POINTS) $(RELEASE_SYNTH) $(SYNTH_NETLIST) flow/eco_cones.py,$(ECO) $(MACROS))
+
+$(ECO_CONES): $(STAMPS)/cones.sha
 	python3 flow/eco_cones.py $(RELEASE_SYNTH) $(SYNTH_NETLIST) $(CHANGE_POINTS) $@ \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --prefix $(ECO) | tee $(BUILD)/cones.log
+
+# the ECO's goals for its sign-off configuration, from the cones and the
+# final netlist of the layout that it starts from
+ECO_GOALS = $(BUILD)/goals.txt
+
+$(ECO_GOALS): $(ECO_CONES) flow/eco_goals.py flow/eco_cones.py
+	python3 flow/eco_goals.py --cones $(ECO_CONES) --start $(RELEASE_BUILD)/final/$(DESIGN_TOP).v \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) > $@.new
+	mv $@.new $@
+	cat $@
+
+eco-goals: $(ECO_GOALS)
 
 # The cones go into the released routed database, and the touched paths are
 # then timed with extracted wires at SS and at FF, one corner a session. The
@@ -49,7 +70,7 @@ $(STAMPS)/eco.sha: FORCE $(ECO_CONES) release
 # path of the release is held short of it
 ECO_HOLD_MARGIN_PS = 5
 
-$(TRIM_ODB): $(STAMPS)/eco.sha $(ECO_CONES)
+$(TRIM_ODB): $(STAMPS)/eco.sha
 	rm -rf $(ECO_DIR) $(RESULTS)/[5-6]_*
 	mkdir -p $(ECO_DIR) $(RESULTS)
 	cp $(RELEASE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
@@ -69,4 +90,4 @@ $(TRIM_ODB): $(STAMPS)/eco.sha $(ECO_CONES)
 
 eco: $(BUILD)/final/$(DESIGN_TOP).gds $(BUILD)/final/$(DESIGN_TOP).png
 
-.PHONY: eco-source release eco
+.PHONY: eco-source release eco eco-goals

@@ -493,8 +493,17 @@ foreach inst $created_insts {
     [[$inst getMaster] getName] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] [expr {(abs($cx - $x) + abs($cy - $y)) / 1000.0}]]
 }
 
-# only the touched nets are routed again
+# Only the touched nets are routed again. The timing repair may rebuild
+# the logic of a new cone and so take some of them away: those are found
+# again by name, and the nets of the cells that it made are on the new cells.
 set rerouted {}
+set touched {}
+foreach name $touched_names {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend touched $net
+  }
+}
 foreach inst $created_insts {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {

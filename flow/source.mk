@@ -2,8 +2,8 @@
 # functional ECO or for a variant of the block with that ECO's function, and
 # its test cases made again by the patched model. SOURCE_FUNCTION names the
 # ECO whose function the tree has, and SOURCE_PERIOD, where given, the
-# clk_dac period in ps at which the bench runs. The first patch is the ECO's
-# own; a variant may add its own patch of the bench after it.
+# clk_dac period in ps at which the bench runs. FUNCTION_PATCHES, the first
+# of them, give the function; a variant's own patch may come after them.
 ECO_SOURCE = $(BUILD)/src
 RELEASED_TREE = rtl tb model tests/cases design.json
 
@@ -27,16 +27,17 @@ $(STAMPS)/source.sha: FORCE
 $(ECO_SOURCE)/design.json: $(STAMPS)/source.sha
 	$(call patched_tree,$(ECO_SOURCE),$(SOURCE_PATCHES))
 
-# The tree with the ECO's patch alone: the ECO's own bench and model, which
-# the own check of a speed grade's bench runs at the grade's period.
+# The tree with the function's patches alone: the function's own bench and
+# model, which the own check of a speed grade's bench runs at the grade's
+# period.
 FUNCTION_SOURCE = $(BUILD)/src_function
-FUNCTION_SOURCE_INPUTS = $(firstword $(SOURCE_PATCHES)) $(shell find $(RELEASED_TREE) -type f | sort) flow/eco_source.py
+FUNCTION_SOURCE_INPUTS = $(FUNCTION_PATCHES) $(shell find $(RELEASED_TREE) -type f | sort) flow/eco_source.py
 
 $(STAMPS)/source_function.sha: FORCE
 	$(call input_hash,$(FUNCTION_SOURCE_INPUTS),$(SOURCE_FUNCTION) $(SOURCE_PERIOD))
 
 $(FUNCTION_SOURCE)/design.json: $(STAMPS)/source_function.sha
-	$(call patched_tree,$(FUNCTION_SOURCE),$(firstword $(SOURCE_PATCHES)))
+	$(call patched_tree,$(FUNCTION_SOURCE),$(FUNCTION_PATCHES))
 
 eco-source: $(ECO_SOURCE)/design.json
 

@@ -37,7 +37,7 @@ check-eco-arrivals:
 	@test -n "$(BASE_BUILD)" || { echo "check-eco-arrivals compares an ECO with the layout it was made on, give ECO=NAME"; exit 1; }
 	@status=0; \
 	$(MAKE) --no-print-directory clock-arrivals || status=1; \
-	$(MAKE) --no-print-directory ECO=$(BASE_ECO) clock-arrivals || status=1; \
+	$(MAKE) --no-print-directory $(BASE_ARGS) clock-arrivals || status=1; \
 	python3 tests/compare_arrivals.py --tolerance $(ARRIVAL_TOLERANCE) $(ARRIVAL_PAIRS) || status=1; \
 	exit $$status
 

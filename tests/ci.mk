@@ -52,13 +52,13 @@ check-floorplan-selftest: $(PLACED_ODB)
 	python3 tests/check_floorplan_selftest.py $(BUILD)/placed.def $(BUILD)/floorplan_selftest -- $(check_floorplan)
 
 # sign-off groups that CI runs, to which the bench's later checks are added
-SIGNOFF_NAME = $(DESIGN_TOP)$(if $(ECO),_$(ECO))$(if $(VARIANT),_$(VARIANT))
+SIGNOFF_NAME = $(DESIGN_TOP)$(if $(ECO),_$(ECO))$(if $(ON),_$(ON))$(if $(VARIANT),_$(VARIANT))
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT ?= build/signoff
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-function: $(if $(VARIANT),$(ECO_SOURCE)/design.json)
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_function$(if $(VARIANT),_$(VARIANT)) \
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_function$(if $(VARIANT),_$(VARIANT))$(if $(ECO),_$(ECO)) \
 	  -j $(THREADS)
 
 # the same checks on each functional ECO's patched tree; a power recovery
@@ -80,15 +80,26 @@ signoff-early: $(PLACED_ODB)
 VARIANT_STEPS = $(foreach variant,$(VARIANTS),$(addprefix $(variant)-,place equiv signoff-early check-floorplan \
   check-floorplan-selftest))
 
-# a variant with a patch of its own: sign-off's function checks on its tree
-PATCHED_TREE_STEPS = $(foreach variant,$(VARIANTS),$(if $(VARIANT_PATCHES_$(variant)),$(variant)-signoff-function))
-
-# the speed grade's function at its own period: the own checks of its bench
-GRADE_STEPS = $(addprefix fast-,check-bench-aim check-bench-aim-selftest bench-tail-selftest)
-
-.PHONY: $(VARIANT_STEPS) $(PATCHED_TREE_STEPS) $(GRADE_STEPS)
-$(VARIANT_STEPS) $(PATCHED_TREE_STEPS) $(GRADE_STEPS):
+.PHONY: $(VARIANT_STEPS)
+$(VARIANT_STEPS):
 	$(MAKE) --no-print-directory VARIANT=$(firstword $(subst -, ,$@)) $(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
+
+# The mend on a variant with a patch of its own has a tree of its own:
+# sign-off's function checks and the reset checks on it, as
+# fast-eco3-signoff-function, and for the speed grade the own checks of its
+# bench at its period. The mend on the power recovery and on the compact
+# derivative takes the patches of ECO MEND_ECO alone at clk_dac's rated
+# period, so its tree is that ECO's, whose checks run in the chain eco.
+MEND_TREE_VARIANTS = $(foreach variant,$(VARIANTS),$(if $(VARIANT_PATCHES_$(variant)),$(variant)))
+PATCHED_TREE_STEPS = $(foreach variant,$(MEND_TREE_VARIANTS),$(addprefix $(variant)-$(MEND_ECO)-,signoff-function \
+  check-reset-hazards check-reset-hazards-selftest))
+GRADE_STEPS = $(addprefix fast-$(MEND_ECO)-,check-bench-aim check-bench-aim-selftest bench-tail-selftest)
+mend_word = $(word $(1),$(subst -, ,$(2)))
+
+.PHONY: $(PATCHED_TREE_STEPS) $(GRADE_STEPS)
+$(PATCHED_TREE_STEPS) $(GRADE_STEPS):
+	$(MAKE) --no-print-directory VARIANT=$(call mend_word,1,$@) ECO=$(call mend_word,2,$@) \
+	  $(patsubst $(call mend_word,1,$@)-$(call mend_word,2,$@)-%,%,$@)
 
 # the reset checks bound into the RTL of a functional ECO, as eco3-check-reset-hazards
 RESET_CHECK_STEPS = $(foreach eco,$(RESET_CHECK_ECOS),$(addprefix $(eco)-,check-reset-hazards check-reset-hazards-selftest))
@@ -104,12 +115,14 @@ CI_STEPS = signoff-function signoff-eco-function $(RESET_CHECK_STEPS) check-mode
 # CI chains
 # Steps that use one build folder run in one chain, in the order of
 # CI_STEPS, because they remake and read the same stages and patched tree.
-# A variant's steps use build/VARIANT, the function checks of the ECOs
-# build/ECO, the standard block's function checks no build folder at all,
-# and every other step build/rfdac.
+# A variant's steps use build/VARIANT, the mend's steps on a variant
+# build/VARIANT-ECO, the function checks of the ECOs build/ECO, the standard
+# block's function checks no build folder at all, and every other step
+# build/rfdac.
 CI_CHAIN_signoff-function = function
 CI_CHAIN_signoff-eco-function = eco
 $(foreach step,$(RESET_CHECK_STEPS),$(eval CI_CHAIN_$(step) = eco))
+$(foreach step,$(PATCHED_TREE_STEPS) $(GRADE_STEPS),$(eval CI_CHAIN_$(step) = $(call mend_word,1,$(step))-$(call mend_word,2,$(step))))
 ci_chain = $(or $(CI_CHAIN_$(1)),$(filter $(VARIANTS),$(firstword $(subst -, ,$(1)))),$(DESIGN_TOP))
 chain_steps = $(foreach step,$(CI_STEPS),$(if $(filter $(1),$(call ci_chain,$(step))),$(step)))
 

@@ -219,11 +219,13 @@ check-random-start-selftest:
 # they stay out of design.json and run here, on the RTL of the functional
 # ECOs that carry them. Every run of design.json must pass with them silent.
 # The self test runs the four sequences of the reset_dac run on the RTL of
-# the layout that the ECO starts from, and each must catch its fault there.
+# the layout that the ECO starts from, at the tree's clk_dac period, and each
+# must catch its fault there.
 RESET_CHECKS = tb/rfdac_checks.sv
 RESET_CHECK_DIR = $(BUILD)/verify/reset_checks
 RESET_SELFTEST_DIR = $(BUILD)/verify/reset_checks_selftest
 RESET_SEQUENCES = chained short_pulse sram_pins torn_answer
+RESET_PERIOD_ARG = $(if $(filter-out 941,$(CLK_DAC_PERIOD_PS)),$(comma)+period_ns=$(shell python3 -c 'print($(CLK_DAC_PERIOD_PS) / 1000)'))
 
 # runs of the bench with the checks: folder, runs with their plusargs joined
 # by commas
@@ -251,13 +253,13 @@ check-reset-hazards: $(ECO_SOURCE)/design.json
 check-reset-hazards-selftest: $(ECO_SOURCE)/design.json
 	@$(check_simulator)
 	@test -n "$(filter $(ECO),$(RESET_CHECK_ECOS))" || { echo "give ECO= one of $(RESET_CHECK_ECOS)"; exit 1; }
-	$(MAKE) --no-print-directory ECO=$(BASE_ECO) eco-source
+	$(MAKE) --no-print-directory $(BASE_FUNCTION_ARGS) eco-source
 	rm -rf $(RESET_SELFTEST_DIR)
 	mkdir -p $(RESET_SELFTEST_DIR)
-	python3 tests/reset_checks.py files --tree $(ECO_SOURCE) --rtl-from $(BASE_BUILD)/src \
+	python3 tests/reset_checks.py files --tree $(ECO_SOURCE) --rtl-from $(BASE_FUNCTION_BUILD)/src \
 	  --extra $(ECO_SOURCE)/$(RESET_CHECKS) > $(RESET_SELFTEST_DIR)/files.f
 	$(call reset_check_runs,$(RESET_SELFTEST_DIR),$(foreach sequence,$(RESET_SEQUENCES),\
-	  +test=reset_dac,+only=$(sequence),+cases=$(abspath $(ECO_SOURCE))/tests/cases/))
+	  +test=reset_dac,+only=$(sequence),+cases=$(abspath $(ECO_SOURCE))/tests/cases/$(RESET_PERIOD_ARG)))
 	python3 tests/reset_checks.py fail --runs $(RESET_SELFTEST_DIR)/runs.tsv
 	! python3 tests/reset_checks.py pass --runs $(RESET_SELFTEST_DIR)/runs.tsv --expect-runs $(words $(RESET_SEQUENCES))
 
