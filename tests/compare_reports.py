@@ -39,7 +39,10 @@ def compare(before_path, after_path, tolerance, skipped=SKIPPED):
             faults.append(f"line {number} differs beyond its figures:\n    {old}\n    {new}")
             continue
         for old_value, new_value in zip(NUMBER.findall(old), NUMBER.findall(new)):
-            shift = abs(float(old_value) - float(new_value))
+            # the difference is rounded to the figures' decimals before it
+            # meets the tolerance, so that 255.6 against 256.1 is 0.5
+            decimals = max(len(value.partition(".")[2]) for value in (old_value, new_value))
+            shift = round(abs(float(old_value) - float(new_value)), decimals)
             worst = max(worst, shift)
             if shift > tolerance:
                 faults.append(f"line {number}: {old_value} against {new_value}:\n    {old}\n    {new}")
