@@ -161,13 +161,18 @@ Release 1.6 faults at a clk_dac reset
 
 Four faults at a reset of the clk_dac domain were found in release 1.1 after
 its sign-off. Releases 1.0 to 1.5 have all four, since none of their
-changes touches the reset paths. Release 1.6 mends them. Each test below
-fails on the RTL of release 1.1 and passes on that of release 1.6; the runs
-that show it are in the run record of the release (ECO eco3: four faults at
-a clk_dac reset mended (release 1.6)). The sequences run at the end of
-test=reset_dac, and the two checks of F3 and F4 are bound into the design
-by ``make ECO=eco3 check-reset-hazards``, whose self test runs each sequence
-on the RTL of release 1.1.
+changes touches the reset paths. Release 1.6 mends them, and releases 1.2.1
+to 1.5.1 take the same mend on the layouts of releases 1.2 to 1.5. Each test
+below fails on the RTL of release 1.1 and passes on that of release 1.6; the
+runs that show it are in the run record of the release (ECO eco3: four
+faults at a clk_dac reset mended (release 1.6)). The sequences run at the
+end of test=reset_dac, and the two checks of F3 and F4 are bound into the
+design by ``make ECO=eco3 check-reset-hazards``, whose self test runs each
+sequence on the RTL of the release that the ECO starts from. The trees of
+releases 1.4.1 and 1.5.1 differ from release 1.6's in the speed grade's
+bench and the register files, and each test fails on the RTL of release 1.4
+or 1.5 and passes on the mended one (run record of releases 1.2.1 to
+1.5.1).
 
 .. list-table::
    :header-rows: 1

@@ -12,19 +12,23 @@ not repeated here.
 Releases
 --------
 
-Release 1.6 is the standard block to integrate. Releases 1.0, 1.1, 1.3
-(the compact derivative, section Compact derivative), 1.4 (the speed grade,
-section Speed grade) and 1.6 pass sign-off under the release bars, and
-their views are the signed-off ones. Releases 1.0 to 1.5 keep four faults
-at a clk_dac reset that release 1.6 mends (Blueberry-RFDAC release notes,
-section Release 1.6). Release
-1.2 meets every target of the specification, but its release run fails on
-the power goal that the release set itself (86.9 mW, measured 88.13 mW),
-so its views are checked but not signed off. The speed grade's function is
-judged at 0.833 ns by release 1.1's bench with the grade's own patch,
-which changes only how the bench aims its events and how long the model's
-tail is; the patch changes no RTL, constraint or layout (final DEF md5
-26ff87d0 before and after).
+Release 1.6 is the standard block to integrate. The power recovery, the
+compact derivative (section Compact derivative), the speed grade (section
+Speed grade) and the register-file derivative (section Register-file
+derivative) are handed off as releases 1.2.1, 1.3.1, 1.4.1 and 1.5.1: each
+is release 1.6's mend on the layout of release 1.2, 1.3, 1.4 or 1.5
+(section Releases 1.2.1 to 1.5.1). Releases 1.6, 1.3.1 and 1.4.1 pass
+sign-off under the release bars, and their views are the signed-off ones.
+Releases 1.2.1 and 1.5.1 meet every target of the specification, but their
+release runs fail on the power goals that releases 1.2 and 1.5 set
+themselves (86.9 mW, measured 88.17 mW; 88.53 mW, measured 123.44 mW), so
+their views are checked but not signed off. Releases 1.0 to 1.5 keep four
+faults at a clk_dac reset that these releases mend (Blueberry-RFDAC release
+notes, section Release 1.6) and are no longer handed off. The speed grade's
+function is judged at 0.833 ns by release 1.6's bench with the grade's own
+patch, which changes only how the bench aims its events and how long the
+model's tail is; the patch changes no RTL, constraint or layout (final DEF
+of release 1.4 md5 26ff87d0 before and after).
 
 Release 1.6 is a functional ECO on the layout of release 1.1. At the ports
 it changes only what happens around a clk_dac reset (the Blueberry-RFDAC
@@ -60,7 +64,8 @@ compare with those of release 1.1 as follows.
    * - ``lane_skew_ss.txt``, ``lane_skew_ff.txt``
      - every figure within 0.3 ps at SS and 0.1 ps at FF
 
-Release 1.2 is a power recovery on the layout of release 1.1: cells with
+Release 1.2, the start of release 1.2.1, is a power recovery on the layout
+of release 1.1: cells with
 slack to spare took a higher threshold voltage or a smaller drive in the
 place they had, and only nets clear of every clock wire were routed again.
 Its function, ports, pins, outline, clock trees, lane outputs and scan
@@ -124,15 +129,77 @@ follows.
    * - ``lane_skew_ss.txt``, ``lane_skew_ff.txt``
      - every figure within 0.2 ps at SS and 0.1 ps at FF
 
+Releases 1.2.1 to 1.5.1
+-----------------------
+
+Each of releases 1.2.1, 1.3.1, 1.4.1 and 1.5.1 is ECO eco3, the change of
+release 1.6, on the routed database of its start, release 1.2, 1.3, 1.4 or
+1.5. At the ports each changes only what happens around a clk_dac reset
+(the Blueberry-RFDAC interface, sections Table access outcomes and
+Resets), and it keeps its start's pins, outline, layers, supply, clock
+trees, lane outputs, scan chains, clk_dac period and macros, so what the
+sections Compact derivative, Register-file derivative and Speed grade say
+of the start holds for it. ``make ECO=eco3 ON=eco2 views`` writes the views
+of release 1.2.1 to ``build/eco2-eco3/views/``, and ``make VARIANT=NAME
+ECO=eco3 views`` those of the derivative NAME (compact, fast, regfile) to
+``build/NAME-eco3/views/``, with the standard file names. Against the
+start's views, as ``flow/compare_views.py`` reads them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - View, against the start's
+     - 1.2.1
+     - 1.3.1
+     - 1.4.1
+     - 1.5.1
+   * - ``rfdac.lef``
+     - the same, byte for byte
+     - the same, byte for byte
+     - the same, byte for byte
+     - the same, byte for byte
+   * - ``rfdac.gds``, ``rfdac.v``
+     - 370 cells added, 261 removed
+     - 374 added, 260 removed
+     - 379 added, 255 removed
+     - 374 added, 256 removed
+   * - ``rfdac_slow.spef``, ``rfdac_fast.spef``
+     - 370 nets new, 261 gone
+     - 374 new, 260 gone
+     - 379 new, 255 gone
+     - 374 new, 256 gone
+   * - ``rfdac_slow.lib``, ``rfdac_fast.lib``
+     - rewritten from the ECO layout; the view check holds every port of
+       each within 2 ps of flat timing on its own layout
+     - the same
+     - the same
+     - the same
+   * - plain SDC, largest port delay move: func SS, FF; scan_shift SS, FF
+     - 0.42, 1.03; 0.75, 0.27 ps
+     - 0.49, 0.35; 0.29, 0.21 ps
+     - 1.03, 0.17; 1.06, 0.28 ps
+     - 0.49, 0.07; 1.12, 0.07 ps
+   * - ``lane_skew_ss.txt``, ``lane_skew_ff.txt``
+     - within 0.3 ps at SS, 0.2 ps at FF
+     - within 0.3 ps at SS, 0.2 ps at FF
+     - within 0.3 ps at SS, 0.2 ps at FF
+     - within 0.5 ps at SS and FF
+
+The port delays of the plain SDC follow the mean clock arrival at the port
+registers; the largest moves are at lane_qo_clk, cfg_rdata[9], scan_in[9],
+scan_out[9] and scan_out[15]. The starts' views were written for this
+comparison only.
+
 Compact derivative
 ------------------
 
-Release 1.3 is a second footprint of the block, the compact derivative,
-for a slot of at most 23,700 um2. It has the function and the ports of
-release 1.1, and the same clocks, modes, port budgets, lane window and
-supply pins, in a die of 193.536 by 120.960 um (23,410 um2) with the core
-inset by 1.08 um. Its pins keep the standard block's edges, layers and
-order; their positions follow below.
+Release 1.3.1 is a second footprint of the block, the compact derivative,
+for a slot of at most 23,700 um2, on the layout of release 1.3. It has the
+function of release 1.6 and the ports of release 1.1, and the same clocks,
+modes, port budgets, lane window and supply pins, in a die of 193.536 by
+120.960 um (23,410 um2) with the core inset by 1.08 um. Its pins keep the
+standard block's edges, layers and order; their positions follow below.
 
 .. list-table::
    :header-rows: 1
@@ -175,11 +242,11 @@ bands across the core, so the M8 and M9 straps, which keep the standard
 pitch of 10.8 um, carry 18 pin shapes per net instead of 20. Every view of
 the derivative differs from the standard block's: it is a layout of its own,
 with its own netlist, parasitics, timing views, port delays in the plain SDC
-and per-lane skew reports. ``make VARIANT=compact views`` writes them to
-``build/compact/views/`` with the standard file names, and ``make
-VARIANT=compact check-views`` checks them as for the standard block. The
-scan chains are stitched on the derivative's own placement: they have the
-lengths of the table in section Scan, and their order is in
+and per-lane skew reports. ``make VARIANT=compact ECO=eco3 views`` writes
+them to ``build/compact-eco3/views/`` with the standard file names, and
+``make VARIANT=compact ECO=eco3 check-views`` checks them as for the
+standard block. The scan chains are stitched on release 1.3's placement:
+they have the lengths of the table in section Scan, and their order is in
 ``build/compact/scan_chains.tsv``.
 
 Both footprints carry the cell name rfdac, since the function and ports are
@@ -190,9 +257,10 @@ and the GDS's bounding box, and by the folder that the views come from.
 Register-file derivative
 ------------------------
 
-Release 1.5 is a third footprint of the block, the register-file
-derivative, for a slot of at most 25,120 um2. It has the function, the
-latency of 17 clk_dac cycles and the ports of release 1.1, and the same
+Release 1.5.1 is a third footprint of the block, the register-file
+derivative, for a slot of at most 25,120 um2, on the layout of release 1.5.
+It has the function of release 1.6, the latency of 17 clk_dac cycles and
+the ports of release 1.1, and the same
 clocks, modes, port budgets, lane window and supply pins, in a die of
 200.448 by 125.280 um (25,112 um2) with the core inset by 1.08 um. Each
 lane's cell-error table is held in four fakeregfile_64x64 (8.36 by
@@ -246,18 +314,18 @@ follow the narrower die.
      - 257 places over the core height, with clk_rx at y = 62.7 um
 
 Every view of the derivative differs from the standard block's: it is a
-layout of its own, with its own netlist, GDS, parasitics, timing views at
-SS and FF, plain SDC per mode and corner, per-lane skew reports and scan
-chain order (``build/regfile/scan_chains.tsv``). ``make VARIANT=regfile
-views`` writes them to ``build/regfile/views/`` with the standard file
-names, and ``make VARIANT=regfile check-views`` checks them as for the
-standard block. The M8 and M9 straps keep the standard pitch, and the grid
-has M7 straps every 10.8 um where the standard block has them every
-21.6 um. The derivative takes 123.34 mW on the sign-off workload at TT,
-92.5 mW of it the macros' (their stated 32 mW, and what the kit's views
-charge for their clock pins), against 88.53 mW for release 1.1, and its
-static IR drop is 1.30% on VDD and 1.49% on VSS (run regfile). Every
-figure through the register files rests on their typical timing view.
+layout of its own, with its own netlist, GDS, parasitics, timing views at SS
+and FF, plain SDC per mode and corner, per-lane skew reports and scan chain
+order (``build/regfile/scan_chains.tsv``). ``make VARIANT=regfile ECO=eco3
+views`` writes them to ``build/regfile-eco3/views/`` with the standard file
+names, and ``make VARIANT=regfile ECO=eco3 check-views`` checks them as for
+the standard block. The M8 and M9 straps keep the standard pitch, and the
+grid has M7 straps every 10.8 um where the standard block has them every
+21.6 um. The derivative takes 123.44 mW on the sign-off workload at TT, 92.5
+mW of it the macros' (their stated 32 mW, and what the kit's views charge
+for their clock pins), against 88.57 mW for release 1.6, and its static IR
+drop is 1.30% on VDD and 1.49% on VSS (run mend-regfile). Every figure
+through the register files rests on their typical timing view.
 
 All three footprints carry the cell name rfdac, since the function and
 ports are the same, so one SoC netlist can hold only one of them. The
@@ -268,19 +336,19 @@ folder that its views come from.
 Speed grade
 -----------
 
-Release 1.4 is the speed grade fast: the standard block with clk_dac at
-0.833 ns (1.2 GHz), so that each capacitor array runs at 2.4 GS/s. It
-shares with release 1.1 the function bit for bit, the latency of 17 clk_dac
-cycles from the input register to the pins, the ports, the outline of
-217.728 by 136.080 um, the SRAMs, the supply pins and every pin's edge,
-layer and position (the PINS section of the final DEF, run fast4, equals
-release 1.1's), so one SoC setting of the predistortion feedback receiver
-serves both grades in cycles; in time the latency is 14.2 ns against
-16.0 ns. clk_rx, clk_cfg and the scan clocks keep their periods, and the
-port budgets, the lane window of 35 ps about each lane clock's falling
-edge, the array's setup of 70 ps and hold of 50 ps, and the limits on lane
-spread, clock insertion and skew keep their absolute figures; the lane
-clock's half period is 416.5 ps.
+Release 1.4.1 is the speed grade fast, on the layout of release 1.4: the
+standard block with clk_dac at 0.833 ns (1.2 GHz), so that each capacitor
+array runs at 2.4 GS/s. It shares with release 1.6 the function bit for bit,
+the latency of 17 clk_dac cycles from the input register to the pins, the
+ports, the outline of 217.728 by 136.080 um, the SRAMs, the supply pins and
+every pin's edge, layer and position (the PINS section of release 1.4's
+final DEF, run fast4, equals release 1.1's), so one SoC setting of the
+predistortion feedback receiver serves both grades in cycles; in time the
+latency is 14.2 ns against 16.0 ns. clk_rx, clk_cfg and the scan clocks keep
+their periods, and the port budgets, the lane window of 35 ps about each
+lane clock's falling edge, the array's setup of 70 ps and hold of 50 ps, and
+the limits on lane spread, clock insertion and skew keep their absolute
+figures; the lane clock's half period is 416.5 ps.
 
 Every view of the grade differs from the standard block's: it is a layout
 of its own, synthesized against 0.833 ns, with its own netlist, GDS,
@@ -289,21 +357,23 @@ order (``build/fast/scan_chains.tsv``). The abstract has the same SIZE and
 pins but its own obstructions. The plain SDC of each mode and corner gives
 clk_dac and the lane clocks a period of 833 ps, and the grade is told apart
 by that period, by the folder that its views come from
-(``build/fast/views/``, written by ``make VARIANT=fast views`` with the
-standard file names and checked by ``make VARIANT=fast check-views``), and
-by its GDS's content; both grades carry the cell name rfdac, so one SoC
-netlist can hold only one of them. The grade takes 99.54 mW on the sign-off
-workload at TT at 1.2 GHz, 36.16 mW of it the SRAMs' stated power scaled to
-the clock, and its static IR drop is 1.35% on VDD and 1.28% on VSS (runs
-fast4 and fast3), against 88.13 mW and 1.19% for the standard block.
+(``build/fast-eco3/views/``, written by ``make VARIANT=fast ECO=eco3
+views`` with the standard file names and checked by ``make VARIANT=fast
+ECO=eco3 check-views``), and by its GDS's content; both grades carry the
+cell name rfdac, so one SoC netlist can hold only one of them. The grade
+takes 99.63 mW on the sign-off workload at TT at 1.2 GHz, 36.16 mW of it
+the SRAMs' stated power scaled to the clock, and its static IR drop is
+1.35% on VDD and 1.28% on VSS (run mend-fast), against 88.57 mW and 1.19%
+for release 1.6.
 
 Views
 -----
 
 ``make ECO=eco3 views`` writes the hand-off views of release 1.6 to
-``build/eco3/views/``, ``make ECO=eco1 views`` those of release 1.1 to
-``build/eco1/views/``, and ``make views`` those of release 1.0 to
-``build/rfdac/views/``. The timing views and the parasitics come from one
+``build/eco3/views/``, and the make commands of section Releases 1.2.1 to
+1.5.1 those of the other releases handed off; ``make ECO=eco1 views`` and
+``make views`` write those of the superseded releases 1.1 and 1.0 to
+``build/eco1/views/`` and ``build/rfdac/views/``. The timing views and the parasitics come from one
 session per corner, and the timing views describe mode func.
 
 .. list-table::

@@ -7,10 +7,11 @@ switched-capacitor arrays. A register port on clk_cfg writes and reads the
 tables and the status. A 256-bit RX bus passes through on clk_rx. This
 document gives everything that can be seen at the ports. The arithmetic of the
 codes is given in the plan (section Data path arithmetic), which is part of
-this specification. It specifies release 1.6. Releases 1.0 to 1.5 differ in
-four faults at a clk_dac reset, which the Blueberry-RFDAC release notes list
-(section Release 1.6), and section Sample stream says where release 1.0
-differs further.
+this specification. It specifies release 1.6 and releases 1.2.1 to 1.5.1,
+which take its mend, each at its own clk_dac period. Releases 1.0 to 1.5
+differ in four faults at a clk_dac reset, which the Blueberry-RFDAC release
+notes list (section Release 1.6), and section Sample stream says where
+release 1.0 differs further.
 
 Ports
 -----

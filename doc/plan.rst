@@ -403,6 +403,9 @@ afresh, in a die of at most 23,700 um2, four fifths of release 1.0's
 edges and pin order, and every other target of the specification. It is
 built by ``make VARIANT=compact`` into its own folder, and every floorplan,
 pin, clock and check script takes its figures from the variant's settings.
+Release 1.3 is this layout; release 1.3.1, which is handed off, is release
+1.6's mend of four faults at a clk_dac reset copied into its routed database
+(``make VARIANT=compact ECO=eco3``).
 
 Outline
 ~~~~~~~
@@ -560,7 +563,9 @@ Each encoder node still takes the even and then the odd sample in one cycle.
 ``make VARIANT=fast`` builds the grade in its own folder. Its period comes
 from the variant's settings, which the flow passes to the constraints of
 each mode as CLK_DAC_PERIOD_PS; the grade's sign-off configuration sets the
-same variable for each mode.
+same variable for each mode. Release 1.4 is this layout; release 1.4.1, which
+is handed off, is release 1.6's mend of four faults at a clk_dac reset copied
+into its routed database (``make VARIANT=fast ECO=eco3``).
 
 Baseline
 ~~~~~~~~
@@ -703,6 +708,10 @@ lane window and the spread between lanes, clock insertion and skew, the
 SLVT share, the layers, IR drop, DRC, LVS and routing. Its die is at most
 25,120 um2. ``make VARIANT=regfile`` builds it in its own folder from the
 released tree with eco/eco1.patch and then eco/regfile.patch applied.
+Release 1.5 is this layout; release 1.5.1, which is handed off, is release
+1.6's mend of four faults at a clk_dac reset copied into its routed database
+(``make VARIANT=regfile ECO=eco3``), whose tree has eco/eco3.patch between
+the two.
 
 Cell-error wrapper
 ~~~~~~~~~~~~~~~~~~

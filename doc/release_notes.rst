@@ -4,10 +4,10 @@ Blueberry-RFDAC release notes
 One section per release, newest first: what the release adds, its figures
 with the runs that made them, and what stays open. Runs are named as in the
 table of runs (Runs), which gives each run's build, stage and outcome. The
-README (Blueberry-RFDAC, sections Which releases are signed off and Targets
-and results) says which releases are signed off and sets the
-specification's targets against the results of release 1.6, the standard
-block that is handed off. Each section holds its release's targets table,
+README (Blueberry-RFDAC, sections Which releases are handed off and
+Targets and results) says which releases are handed off and signed off and
+sets the specification's targets against the results of release 1.6, the
+standard block. Each section holds its release's targets table,
 the specification's targets against that release's results with the run
 of each figure, and ends with a table of where the release's build,
 configuration and records are.
@@ -20,6 +20,272 @@ slack from the flow's placement report. Utilization counts cells
 (synthesized at the floorplan, sign-off's cell area routed) and the
 macros. The SRAMs and register files have only a typical timing view, so
 every figure through them is an estimate.
+
+Releases 1.2.1 to 1.5.1: the mend of release 1.6 on the other releases
+----------------------------------------------------------------------
+
+Releases 1.2.1, 1.3.1, 1.4.1 and 1.5.1 are the power recovery, the compact
+derivative, the speed grade and the register-file derivative with the four
+faults at a clk_dac reset mended (section Release 1.6, F1 to F4). Each is
+ECO eco3, the change of release 1.6, on the routed database of release 1.2,
+1.3, 1.4 or 1.5, and keeps that release's ports, pins, outline, clock trees,
+lane outputs, scan chains, settings, clk_dac period and limits. Outside a
+clk_dac reset each has the function of its start at the ports; around one
+it does what the interface specifies (sections Table access outcomes and
+Resets).
+
+=======  ============================================  ===================================================
+Release  Start                                         Build
+=======  ============================================  ===================================================
+1.2.1    release 1.2, the power recovery on 1.1        ``make ECO=eco3 ON=eco2 final``, ``build/eco2-eco3``
+1.3.1    release 1.3, the compact derivative           ``make VARIANT=compact ECO=eco3 final``,
+                                                       ``build/compact-eco3``
+1.4.1    release 1.4, the speed grade at 1.2 GHz       ``make VARIANT=fast ECO=eco3 final``,
+                                                       ``build/fast-eco3``
+1.5.1    release 1.5, the register-file derivative     ``make VARIANT=regfile ECO=eco3 final``,
+                                                       ``build/regfile-eco3``
+=======  ============================================  ===================================================
+
+Each make builds its start first from the start's own tree, with the final
+DEF of its release run (md5 99f71df8, d63f414b, 26ff87d0 and 132c7f1a), and
+then copies the new fan-in cones of the 145 changed endpoints into the
+start's database, removes the cells that then drive nothing and routes the
+touched nets again. The tree of each is release
+1.6's; the speed grade's and the register-file derivative's take their own
+patch after ``eco/eco3.patch``. The run record (ECO eco3 on releases 1.2 to
+1.5: releases 1.2.1 to 1.5.1) gives the cones, the goals, the stage, what
+failed on the way and the reset tests on each tree, each of which failed on
+the start's RTL and passed on the mended one.
+
+Releases 1.2.1 to 1.5.1 are commit 71c311b. Sign-off ran twice on each
+layout: the recording run (runs mend-eco2, mend-compact, mend-fast and
+mend-regfile, ``signoff run signoff/rfdac_eco3_NAME.toml --record``), and
+the release run (runs release-1.2.1 to release-1.5.1, ``--release``). The
+own checks ran on each layout (``make ... own-checks``):
+
+=======  ===============================  ===============================  =================================
+Release  Recording run                    Release run                      Own checks
+=======  ===============================  ===============================  =================================
+1.2.1    SIGNOFF FAIL on the power goal   SIGNOFF FAIL, 29 passed, the     all pass but the clock arrivals,
+         alone, before its row stood in   power goal open                  a listed miss
+         ``tb/pending``
+1.3.1    SIGNOFF PASS, 29 checks          SIGNOFF PASS, 30 checks          all pass but the clock arrivals,
+                                                                           a listed miss
+1.4.1    SIGNOFF PASS, 29 checks          SIGNOFF PASS, 30                 all pass but the clock arrivals,
+                                                                           a listed miss
+1.5.1    SIGNOFF FAIL on the power goal   SIGNOFF FAIL, 29 passed, the     all pass but the clock arrivals,
+         alone, before its row stood in   power goal open                  a listed miss
+         ``tb/pending``
+=======  ===============================  ===============================  =================================
+
+Releases 1.2.1 and 1.5.1 fail their own power goals as releases 1.2 and
+1.5 do, by the same causes (sections Release 1.2 and Release 1.5): 88.17 mW
+against 86.9 mW (``rfdac_eco3_eco2:goals:power_mw`` in ``tb/pending``) and
+123.44 mW against 88.53 mW (``rfdac_eco3_regfile:goals:power_mw``). Every
+other check of both passes. ``make ... views`` wrote the views of each
+release into its build folder's ``views/``, and their check against the
+sign-off figures of the recording run and the check's self test passed on
+each. The integration notes (section Releases) compare them with the
+start's.
+
+The ECO's figures, of the recording runs and the own checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - 1.2.1
+     - 1.3.1
+     - 1.4.1
+     - 1.5.1
+   * - cells added, removed (goals, set from the cones)
+     - 370, 261 (400, 446)
+     - 374, 260 (400, 482)
+     - 379, 255 (406, 473)
+     - 374, 256 (395, 482)
+   * - cells resized, moved
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - nets routed again (goal)
+     - 1,044 (1,592)
+     - 1,092 (1,628)
+     - 1,076 (1,625)
+     - 1,102 (1,623)
+   * - lane and clock figures against the start, SS / FF, 0.5 ps at most
+     - 0.4 / 0.3 ps
+     - 0.4 / 0.2 ps
+     - 0.3 / 0.3 ps
+     - 0.5 / 0.5 ps
+   * - clock pins beyond 0.5 ps of the start at SS (at most); at FF
+     - 761 of 7,075 (1.02 ps); 376 (0.57 ps)
+     - 115 of 7,075 (0.91 ps); none
+     - 14 of 7,075 (0.57 ps); none
+     - 96 of 7,103 (0.65 ps); none
+   * - the resets' reach through gates
+     - flip-flop data inputs only: 183 in clk_dac, 39 in clk_cfg, in each
+     -
+     -
+     -
+
+Targets and results, each figure of the recording run of its release or
+of the project's reports of its layout; the placement is the start's.
+Limits are the specification's, at 0.833 ns for release 1.4.1 and with the
+derivatives' own outline goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Target
+     - 1.2.1
+     - 1.3.1
+     - 1.4.1
+     - 1.5.1
+   * - setup, func, SS, TT, FF
+     - +3.6, +3.0, +3.0 ps
+     - +2.8, +2.5, +2.6 ps
+     - +2.8, +2.4, +2.5 ps
+     - +3.4, +3.0, +3.2 ps
+   * - hold, func, SS, TT, FF
+     - +2.4, +7.5, +8.1 ps
+     - +2.5, +7.6, +4.9 ps
+     - +2.2, +7.5, +6.7 ps
+     - +3.0, +7.9, +6.3 ps
+   * - setup, scan_shift, SS / FF
+     - +260.0 / +615.9 ps
+     - +168.8 / +554.4 ps
+     - +119.5 / +475.4 ps
+     - +247.5 / +607.9 ps
+   * - hold, scan_shift, SS / FF
+     - +25.6 / +8.1 ps
+     - +23.2 / +4.9 ps
+     - +21.1 / +6.7 ps
+     - +25.1 / +6.3 ps
+   * - throughput per array; latency, spread
+     - 2.1254 GS/s; 17 cycles, 0
+     - 2.1254 GS/s; 17 cycles, 0
+     - 2.4010 GS/s; 17 cycles, 0
+     - 2.1254 GS/s; 17 cycles, 0
+   * - clk_dac insertion / skew, SS; FF
+     - 217.1 / 29.6 ps; 132.5 / 20.8 ps
+     - 201.2 / 34.5 ps; 123.1 / 21.2 ps
+     - 211.8 / 33.0 ps; 136.5 / 31.4 ps
+     - 212.1 / 38.6 ps; 126.9 / 25.4 ps
+   * - clk_rx insertion, SS / FF
+     - 147.0 / 98.4 ps
+     - 149.3 / 99.6 ps
+     - 137.9 / 92.2 ps
+     - 151.8 / 101.6 ps
+   * - lane data offset, SS; FF
+     - -15.9..-4.9; -11.2..-1.3 ps
+     - -15.9..-4.1; -11.4..-0.8 ps
+     - -15.9..-4.1; -11.4..-0.7 ps
+     - -15.6..-4.7; -11.4..-1.4 ps
+   * - lane window margin, SS / FF
+     - +2.9 / +3.2 ps
+     - +2.9 / +2.7 ps
+     - +2.9 / +2.6 ps
+     - +3.3 / +3.2 ps
+   * - array setup / hold to spare
+     - 369.4 / 378.1 ps
+     - 367.8 / 378.8 ps
+     - 315.3 / 324.7 ps
+     - 368.0 / 377.3 ps
+   * - lane-to-lane spread, SS / FF
+     - 3.8 / 3.8 ps
+     - 2.3 / 2.7 ps
+     - 3.3 / 3.5 ps
+     - 6.5 / 6.7 ps
+   * - lane clock pins: setup at SS, hold at FF
+     - 17.6, 8.9 ps
+     - 0.7, 8.3 ps
+     - 11.1, 6.4 ps
+     - 13.2, 9.0 ps
+   * - lane clock duty cycle, SS; FF
+     - 49.5 to 49.6%; 49.2 to 49.3%
+     - 49.7 to 49.8%; 49.3%
+     - 49.2 to 49.5%; 49.2 to 49.3%
+     - 49.5 to 49.7%; 49.1 to 49.3%
+   * - SLVT share, of logic cells / of instances
+     - 14.0% / 9.4%
+     - 14.9% / 12.2%
+     - 21.1% / 10.8%
+     - 24.6% / 16.4%
+   * - static IR drop, VDD / VSS
+     - 1.19% / 1.13%
+     - 1.09% / 1.07%
+     - 1.35% / 1.28%
+     - 1.30% / 1.49%
+   * - outline
+     - 217.728 by 136.080 um, 29,628 um2
+     - 193.536 by 120.960 um, 23,410 um2
+     - 217.728 by 136.080 um, 29,628 um2
+     - 200.448 by 125.280 um, 25,112 um2
+   * - utilization routed
+     - 54.4%
+     - 69.0%
+     - 54.6%
+     - 54.2%
+   * - DRC windows drawn; judged markers, LVS, router violations
+     - 62 of 308; 0, clean, 0
+     - 52 of 260; 0, clean, 0
+     - 62 of 308; 0, clean, 0
+     - 55 of 273; 0, clean, 0
+   * - placed cells
+     - 45,931
+     - 45,235
+     - 45,794
+     - 45,536
+   * - coverage, lines / branches; mutants caught
+     - 100% / 98.8%; 29 of 30, 18 of 20
+     - 100% / 98.8%; 29 of 30, 18 of 20
+     - 100% / 98.8%; 29 of 30, 18 of 20
+     - 100% / 98.9%; 29 of 30, 18 of 20
+   * - power, workload at TT; the macros' part
+     - 88.17 mW; 56.9 mW
+     - 88.08 mW; 57.0 mW
+     - 99.63 mW; 64.2 mW
+     - 123.44 mW; 92.5 mW
+   * - leakage of the logic at SS
+     - 0.536 mW
+     - 0.580 mW
+     - 0.795 mW
+     - 0.793 mW
+
+The worst setup and hold slack of each equal its start's to the
+femtosecond (``runs/signoff.csv``), the power rose by 0.04 to 0.09 mW, and
+the lane windows, the spread and the clock trees' figures are the start's
+to within the 0.5 ps that the own comparison allows. The lane clock pins'
+setup of release 1.3.1 at SS, 0.7 ps, is 0.7 ps below release 1.3's, and
+the scan_shift setup slacks moved as release 1.6's did against release 1.1.
+
+=======================  =====================================================
+Releases 1.2.1 to 1.5.1  Where
+=======================  =====================================================
+build                    the make commands above, each into its own folder,
+                         after its start
+views                    ``make ECO=eco3 ON=eco2 views`` and ``make
+                         VARIANT=NAME ECO=eco3 views`` into each folder's
+                         ``views/``
+sign-off configuration   ``signoff/rfdac_eco3_eco2.toml``,
+                         ``signoff/rfdac_eco3_compact.toml``,
+                         ``signoff/rfdac_eco3_fast.toml``,
+                         ``signoff/rfdac_eco3_regfile.toml``
+patch                    ``eco/eco3.patch``, after ``eco/eco1.patch`` and
+                         before a derivative's own patch
+excerpts                 ``runs/signoff-mend-NAME.txt``,
+                         ``runs/paths-mend-NAME.txt``,
+                         ``runs/lane-skew-mend-NAME.txt``,
+                         ``runs/power-mend-NAME.txt`` (NAME eco2, compact,
+                         fast, regfile), ``runs/signoff-release-1.2.1.txt``
+                         to ``runs/signoff-release-1.5.1.txt``
+run record               ``runs/2026-12-23-mends.rst``
+pictures                 ``runs/layout-NAME-eco3.png``,
+                         ``runs/mend-NAME-area.png``
+=======================  =====================================================
 
 Release 1.6: four faults at a clk_dac reset mended
 --------------------------------------------------
@@ -45,10 +311,10 @@ F4     A clk_dac reset changes the error flag under a high acknowledge, so
        cfg_err 1 with data) or a port flip-flop metastable.
 =====  =====================================================================
 
-Releases 1.0 to 1.5 keep all four. Only the standard block was mended and
-signed off again; the power recovery (1.2), the compact derivative (1.3),
-the speed grade (1.4) and the register-file derivative (1.5) carry the
-function of release 1.1 and were not laid out again. The design review
+Releases 1.0 to 1.5 keep all four. The power recovery (1.2), the compact
+derivative (1.3), the speed grade (1.4) and the register-file derivative
+(1.5) carry the function of release 1.1 and take the same mend as releases
+1.2.1 to 1.5.1 (section Releases 1.2.1 to 1.5.1). The design review
 (section Release 1.6 faults at a clk_dac reset) gives each fault with its
 mend and its test, and the interface specifies release 1.6.
 
@@ -67,8 +333,10 @@ and what the tests leave unchecked.
 
    The cells that the ECO of release 1.6 added and removed.
 
-Release 1.6 is commit 5adf313; the commits after it change only documents,
-run records and the way the reset checks pass file paths. Run clean12,
+Release 1.6 is commit 5adf313. The commits after it change documents, run
+records, the way the reset checks pass file paths, and the ECO stage for
+releases 1.2.1 to 1.5.1, after which ``make ECO=eco3 final`` gave the same
+final DEF (md5 2d563903, run record of releases 1.2.1 to 1.5.1). Run clean12,
 ``make ECO=eco3 signoff-layout`` on a clean checkout of that commit, rebuilt
 releases 1.0 and 1.1 and the ECO and gave SIGNOFF PASS with 30 checks, and
 every own check passed but the listed comparison of clock arrivals with

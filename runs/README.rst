@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every layout run of the block, from 2026-12-21 to 2026-12-23, with the figures that decided
+Every layout run of the block, from 2026-12-21 to 2026-12-24, with the figures that decided
 the next step. Slacks are the worst at SS unless stated. "Flow" figures come
 from the flow's own timer (``make report``, router extraction, propagated
 clocks); "sign-off" figures from ``signoff run``. Each record named in the
@@ -781,6 +781,80 @@ last column gives the paths and the diagnosis.
        and function (210 s); the ECOs' function checks, now of eco1 and
        eco3 in turn, took 551 s against 221 s for eco1 alone in ci10, and
        the two reset checks of release 1.6 15 s each
+   * - mend-1
+     - ECO eco3 on releases 1.3, 1.4 and 1.5, commit 103c6ac working tree
+     - GDS for 1.4 and 1.5; the ECO stage of 1.3
+     - +2.9, +3.5 ps (flow, 1.4 and 1.5)
+     - 0
+     - +3.0, +3.3 ps (flow, 1.4 and 1.5)
+     - 0
+     - n/a
+     - n/a
+     - on the compact derivative the stage stopped at ``dbNet_getWire:
+       the object was destroyed`` after the repair had rebuilt a new cone's
+       logic; the stage now finds the touched nets again by name, and the
+       register-file mend made again with it kept its final DEF (278c6199)
+       (2026-12-23-mends)
+   * - mend-compact-1
+     - ECO eco3 on release 1.3, the stage that finds the nets again
+     - GDS
+     - +2.8 ps (sign-off)
+     - 0
+     - +2.5 ps (sign-off)
+     - 0
+     - pass
+     - 6,532 um2
+     - ``make VARIANT=compact ECO=eco3 signoff-layout``: 29 checks pass
+       and record has no row yet; every own check passes but the clock
+       arrivals against release 1.3 (115 pins beyond 0.5 ps at SS, 0.91 ps
+       at most)
+   * - mend-fast, mend-regfile, mend-eco2, mend-compact
+     - ECO eco3 on releases 1.4, 1.5, 1.2 and 1.3, commit ac72693 working
+       tree
+     - GDS
+     - +2.4, +3.0, +3.0, +2.5 ps (sign-off, worst corner)
+     - 0
+     - +2.2, +3.0, +2.4, +2.5 ps (sign-off, worst corner)
+     - 0
+     - pass
+     - 6,616.9, 6,532.8, 6,567.7, 6,532.0 um2
+     - ``signoff run signoff/rfdac_eco3_NAME.toml --record``, one at a
+       time: SIGNOFF PASS for fast and compact (29 checks), FAIL for
+       regfile and eco2 on the power goal alone (123.44 and 88.17 mW),
+       before its row stood in ``tb/pending``; ``make ... own-checks``:
+       every own check passed but the clock arrivals, listed, and on
+       regfile the unchanged check, whose 0.5 ps read as 0.5000000000000284
+       until the comparison rounded to the figures' decimals (then passed);
+       reset checks on the trees of fast and regfile passed with their self
+       tests (2026-12-23-mends)
+   * - release-1.2.1 to release-1.5.1
+     - the layouts of the recording runs, commit 71c311b
+     - GDS
+     - as recorded
+     - 0
+     - as recorded
+     - 0
+     - pass
+     - as recorded
+     - ``signoff run signoff/rfdac_eco3_NAME.toml --release``, one at a
+       time: SIGNOFF PASS with 30 checks for 1.3.1 and 1.4.1, SIGNOFF FAIL
+       with 29 passed for 1.2.1 and 1.5.1, each on its open power goal alone
+       (``signoff-release-1.2.1.txt`` to
+       ``signoff-release-1.5.1.txt``)
+   * - clean13
+     - clean clone of commit 71c311b, releases 1.2.1 to 1.5.1 with their
+       starts, beside the release runs
+     - GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``make ... final`` for each in 613, 261, 316 and 290 s: every final
+       DEF equals the working build's (ddfd861a, 96260d04, 58fd5007,
+       278c6199) and the starts' their release runs'; no sign-off run
+       (2026-12-23-mends)
 
 The excerpts of release 1.5, the register-file derivative, are
 ``signoff-regfile.txt``, ``paths-regfile.txt``, ``lane-skew-regfile.txt``,
@@ -829,6 +903,16 @@ record-power RECORD_NAME=clean12``, the picture of the ECO's area
 and the layout picture ``layout-eco3.png``, which ``make ECO=eco3 final``
 drew of that layout. ``signoff-release-1.6.txt`` is the release run's.
 
+The excerpts of releases 1.2.1 to 1.5.1 are ``signoff-mend-NAME.txt``,
+``paths-mend-NAME.txt``, ``lane-skew-mend-NAME.txt``, ``power-mend-NAME.txt``
+(the power reports of the start and of the mend) and the picture of the
+ECO's area ``mend-NAME-area.png``, NAME being eco2, compact, fast or
+regfile, from ``make ECO=eco3 ON=eco2 records RECORD_NAME=mend-eco2`` and
+``make VARIANT=NAME ECO=eco3 records RECORD_NAME=mend-NAME`` on the layouts
+of the recording runs, the layout pictures ``layout-NAME-eco3.png``, which
+``make ... final`` drew of those layouts, and ``signoff-release-1.2.1.txt``
+to ``signoff-release-1.5.1.txt`` from the release runs.
+
 Sign-off report excerpts: ``signoff-2026-12-21-full2.txt`` (route-3),
 ``signoff-2026-12-21-full3.txt`` (route-4), ``signoff-2026-12-21-full4.txt``
 (route-5) and ``signoff-2026-12-21-full6.txt`` (full6). ``signoff.csv`` holds
@@ -853,7 +937,9 @@ that no legal input can observe, so no test was added for them:
   but the protocol holds cfg_wdata with cfg_req until cfg_ack, and the
   clk_dac side takes the data only after it has seen the request.
 
-In release 1.6's draw a third mutant survives the bench: the high
+In the draws of releases 1.6 and 1.2.1 to 1.5.1 (runs eco3, mend-eco2,
+mend-compact, mend-fast and mend-regfile) a third mutant survives the bench:
+the high
 acknowledge taken as low in the condition that sets the error flag in reset
 (``u_dac_access.table_acknowledge`` stuck at 0 in ``rtl/table_access.v`` of
 the patched tree). It sets the flag under a high acknowledge again, as
