@@ -137,9 +137,9 @@ release 1.6, on the routed database of its start, release 1.2, 1.3, 1.4 or
 1.5. At the ports each changes only what happens around a clk_dac reset
 (the Blueberry-RFDAC interface, sections Table access outcomes and
 Resets), and it keeps its start's pins, outline, layers, supply, clock
-trees, lane outputs, scan chains, clk_dac period and macros, so what the
-sections Compact derivative, Register-file derivative and Speed grade say
-of the start holds for it. ``make ECO=eco3 ON=eco2 views`` writes the views
+trees, lane outputs, scan chains, clk_dac period and macros; the sections
+Compact derivative, Register-file derivative and Speed grade give the
+mended releases' figures. ``make ECO=eco3 ON=eco2 views`` writes the views
 of release 1.2.1 to ``build/eco2-eco3/views/``, and ``make VARIANT=NAME
 ECO=eco3 views`` those of the derivative NAME (compact, fast, regfile) to
 ``build/NAME-eco3/views/``, with the standard file names. Against the

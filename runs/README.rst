@@ -855,6 +855,20 @@ last column gives the paths and the diagnosis.
        DEF equals the working build's (ddfd861a, 96260d04, 58fd5007,
        278c6199) and the starts' their release runs'; no sign-off run
        (2026-12-23-mends)
+   * - ci13
+     - clean clone of commit 069a64b, ``.ci/run`` with an empty HOME, alone
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - all 41 steps passed in 863 s (``make ci`` 856 s), the chains of the
+       ECOs (534 s), the register-file mend (332 s) and the speed grade's
+       mend (319 s) the longest; the mends' function checks took the place
+       of the unmended derivatives' trees, and the four reset checks of
+       their trees 12 to 16 s each
 
 The excerpts of release 1.5, the register-file derivative, are
 ``signoff-regfile.txt``, ``paths-regfile.txt``, ``lane-skew-regfile.txt``,
