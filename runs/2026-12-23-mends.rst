@@ -75,8 +75,14 @@ The first self test of the speed grade ran the sequences at the bench's
 default period of 0.941 ns and also caught each fault; the self test now
 gives a tree's own clk_dac period to each sequence, as design.json gives it
 to every other run. The trees of releases 1.2.1 and 1.3.1 are release 1.6's
-tree, whose checks ran in runs eco3 and clean12 and run in CI.
-``check-reset-paths`` traced each final netlist (section Sign-off).
+tree; the own checks of each (``make ECO=eco3 ON=eco2 own-checks`` and
+``make VARIANT=compact ECO=eco3 own-checks``) ran the same check on it, and
+12 of 12 runs passed with the checks bound, and their self tests, on the
+RTL of releases 1.2 and 1.3, which is release 1.1's, caught each fault with
+the lines of release 1.6's run record (chained at 7434.700 ns, short_pulse
+at 7304.700 ns). The own checks of releases 1.4.1 and 1.5.1 ran the checks
+above once more, with the same results. ``check-reset-paths`` traced each
+final netlist (section Sign-off).
 
 The cones and the goals
 -----------------------
