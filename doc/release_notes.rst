@@ -86,7 +86,11 @@ other check of both passes. ``make ... views`` wrote the views of each
 release into its build folder's ``views/``, and their check against the
 sign-off figures of the recording run and the check's self test passed on
 each. The integration notes (section Releases) compare them with the
-start's.
+start's. Run clean13 rebuilt the four final DEFs byte for byte from a clean
+checkout of commit 71c311b, and run full15, ``make signoff`` on a clean
+checkout of commit 12e664d, gave SIGNOFF PASS for releases 1.6, 1.3.1 and
+1.4.1 and SIGNOFF OPEN for 1.2.1 on its listed power goal before it was
+stopped during release 1.5.1 (run record).
 
 The ECO's figures, of the recording runs and the own checks:
 

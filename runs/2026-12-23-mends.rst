@@ -240,6 +240,31 @@ ddfd861a (1.2.1), 96260d04 (1.3.1), 58fd5007 (1.4.1) and 278c6199 (1.5.1),
 and the starts' equal those of their release runs (99f71df8 and the rest).
 Sign-off was not run on that clone.
 
+The whole sign-off from a clean checkout
+----------------------------------------
+
+Run full15, ``make signoff`` on a clean clone of commit 12e664d, alone at 8
+threads, made each release handed off after its start and ran sign-off and
+the own checks on it, one after another. It was stopped after 155 min,
+during the sign-off of release 1.5.1, to land within the session:
+
+=======  ===========================================  =========================================
+Release  Sign-off                                     Own checks; final DEF
+=======  ===========================================  =========================================
+1.6      SIGNOFF PASS, 30 checks                      all passed but the listed clock
+                                                      arrivals; 2d563903
+1.2.1    SIGNOFF OPEN, 29 passed, the power goal      the same; ddfd861a
+         open (listed)
+1.3.1    SIGNOFF PASS, 30 checks                      the same; 96260d04
+1.4.1    SIGNOFF PASS, 30 checks                      the same; 58fd5007
+1.5.1    not reached: stopped during sign-off         not run
+=======  ===========================================  =========================================
+
+Every final DEF equals the working build's, and no own check failed that
+``tb/pending`` does not list. Release 1.5.1 was signed off only in the
+working build (runs mend-regfile and release-1.5.1), and its layout was
+rebuilt byte for byte in run clean13.
+
 Release 1.6 unchanged
 ---------------------
 

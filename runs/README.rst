@@ -869,6 +869,20 @@ last column gives the paths and the diagnosis.
        mend (319 s) the longest; the mends' function checks took the place
        of the unmended derivatives' trees, and the four reset checks of
        their trees 12 to 16 s each
+   * - full15
+     - clean clone of commit 12e664d, ``make signoff``, alone
+     - GDS
+     - +3.0, +3.0, +2.5, +2.4 ps (sign-off, 1.6 to 1.4.1)
+     - 0
+     - +2.4, +2.4, +2.5, +2.2 ps (sign-off, 1.6 to 1.4.1)
+     - 0
+     - pass
+     - as recorded
+     - stopped after 155 min during the sign-off of release 1.5.1, to land
+       within the session: SIGNOFF PASS for 1.6, 1.3.1 and 1.4.1 (30
+       checks), OPEN for 1.2.1 on its listed power goal; every own check
+       passed but the listed clock arrivals; final DEFs equal the working
+       builds' (2026-12-23-mends)
 
 The excerpts of release 1.5, the register-file derivative, are
 ``signoff-regfile.txt``, ``paths-regfile.txt``, ``lane-skew-regfile.txt``,
